@@ -1,0 +1,120 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it: ordinary operation, limits and mode changes, and budgets. A second set of cases came later from a reading of the plan and the requirements, with nothing run. Each row gives the failing case, its severity, the fix now in the design or the reason for none, and the test or run that covers it. Test names are runs of the top-level testbench (see Verification); run names are entries of the run table in runs/.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With 32 engines, engine 0 of frame 1 read its warm-up from its own frame's row 31 instead of row 31 of frame 0.
+     - serious
+     - During the warm-up the one bank that serves engine 0 reads the previous frame's parity.
+     - ``test=workload``, every block of every frame compared with the model
+   * - R2
+     - The first frame after reset warmed up from banks that hold pre-reset data.
+     - serious
+     - A flag set by reset forces engine 0's warm-up samples to zero until the first frame starts.
+     - ``test=reset``, from a random start state and in mid-traffic
+   * - R3
+     - A second commit waited for a frame to apply the first, so with input idle the register port deadlocked.
+     - serious
+     - A commit is acknowledged at once and replaces a pending set that no frame has loaded.
+     - ``test=commit``, commits with input idle and two commits close together
+   * - R4
+     - Clock gates that open only in their activity window kept synchronous reset, clears and the pipeline tails from their registers.
+     - serious
+     - Each gate's enable is the OR of reset, register writes and clears, and the activity window widened by the pipeline depth.
+     - ``test=lms`` (clear at every position, reads after reset), four-state simulation after reset
+   * - R5
+     - With 40 engines the start-delay bound and the write rotator's row offset were wrong.
+     - serious
+     - Both derived for the engine count in use (32) and stated for 40; the bank models flag a write to a word that has not been read.
+     - every run, through the bank model assertions
+   * - R6
+     - A threshold of -256 was sliced differently from the definition when y saturated.
+     - serious
+     - A threshold of -256 is always met, and its constants take the lowest value of the comparison width.
+     - ``test=thresholds``
+   * - R7
+     - The top's own logic was about twice the 18,000-cell estimate.
+     - serious
+     - The read rotator carries one symbol time per bank, the rotators are barrel structures, and macro hold is met by early clock taps.
+     - trial synthesis of both levels
+   * - R8
+     - The first die did not hold the macros with their pin channels.
+     - serious
+     - The input logic moved to the north band and the die was enlarged.
+     - trial floorplan and placement of the top
+   * - R9
+     - A request held until its acknowledgment was seen twice through the registered ends.
+     - minor
+     - Four-phase handshake.
+     - ``test=regs``
+   * - R10
+     - A registered ``scan_en`` would toggle during shifting.
+     - minor
+     - ``scan_en`` is not registered and is timed at 10 ns.
+     - scan shift simulation (later round)
+   * - R11
+     - Port registers on three edges must share one clock arrival.
+     - minor
+     - The clock plan balances all port registers as one group.
+     - sign-off clock check (later round)
+   * - R12
+     - The drop along the tile's M5 straps was counted at neither level.
+     - minor
+     - M8 crosses each tile at 20 um or less and the tile's analysis is fed at those crossings.
+     - sign-off drop check (later round)
+   * - R13
+     - The error sign of the last positions of a frame could use the next frame's c1 and target level.
+     - minor
+     - The pipeline after the loop carries c1 d[n-1] and the target level with the data.
+     - ``test=commit``, commits in the gap between frames, with the LMS counters compared
+   * - R14
+     - An early throughput window read 24.99 symbols per lane per clock.
+     - minor
+     - The window starts after the output has run for 2,048 clocks.
+     - ``test=workload``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The top's drop analysis had no load for the eight tiles, so both levels could pass while the real drop exceeded 2%.
+     - serious
+     - The top's analysis carries each tile's power from the workload run at its via stacks, and fails on a tile with no current.
+     - sign-off drop check (later round)
+   * - S2
+     - The plan both accepted and dropped a word sampled at the first edge after reset, which moves every block boundary.
+     - serious
+     - A word sampled at the first edge with ``rst_n`` high is symbol 0 to 24, and the reset release travels ahead of the data.
+     - ``test=reset``, input word in the first clock after reset
+   * - S3
+     - The planned rotators took the top over its 36,000-cell ceiling.
+     - serious
+     - The read rotator carries one symbol time per bank and the rotators are barrel structures.
+     - trial synthesis of the top
+   * - S4
+     - The LMS error sign was undefined for the target level and for zero error.
+     - serious
+     - The error is y - A d[n] without saturation, and the sign of 0 is 0.
+     - ``test=lms``

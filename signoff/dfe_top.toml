@@ -1,0 +1,36 @@
+include = "signoff/dfe_top.limits.toml"
+design = "design.json"
+patience = 6
+
+[files]
+synth = "build/dfe_top/synth/dfe_top.v"
+odb = "build/dfe_top/final/dfe_top.odb"
+gds = "build/dfe_top/final/dfe_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dfe_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dfe_top.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["models/fakeregfile_32x46.sv"]
+
+[[macro]]
+name = "dfe_tile"
+lef = "build/dfe_tile/views/dfe_tile.lef"
+gds = "build/dfe_tile/final/dfe_tile.gds"
+lib = { slow = "build/dfe_tile/views/dfe_tile_ss.lib", fast = "build/dfe_tile/views/dfe_tile_ff.lib", typical = "build/dfe_tile/views/dfe_tile_tt.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops after the floorplan and are stitched into chains after placement"
