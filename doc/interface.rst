@@ -122,7 +122,7 @@ The stream is cut into frames of 2,048 symbols per lane (32 blocks of 64 decided
 Decision output
 ---------------
 
-Output word k carries the decisions of symbols 25k to 25k+24 of every lane, in order, with no gaps and no repeats. ``out_valid`` is not a fixed delay of ``in_valid``: a word is sent as soon as every decision in it has been made, and the symbols of one frame are all decided together. In steady state with continuous input the block sends 51,200 symbols per lane in every 2,048 clocks. The outputs are bit-exact to the reference model, block edges included. The Gray code is 00 for -3, 01 for -1, 11 for +1 and 10 for +3.
+Output word k carries the decisions of symbols 25k to 25k+24 of every lane, in order, with no gaps and no repeats. ``out_valid`` is not a fixed delay of ``in_valid``, because a word is sent only when the whole frame that holds its last symbol has been decided, and at most one word leaves in each clock. Word k, whose last symbol 25k+24 lies in frame F, is sent at edge o(k) = max(o(k-1) + 1, a(F) + K\ :sub:`out`), where sent at edge e means that ``out_valid`` and ``out_data`` change at edge e. For the first word after reset the first term is left out. In steady state with continuous input the block sends 51,200 symbols per lane in every 2,048 clocks. The outputs are bit-exact to the reference model, block edges included. The Gray code is 00 for -3, 01 for -1, 11 for +1 and 10 for +3.
 
 Register port
 -------------
@@ -187,7 +187,7 @@ The 24 coefficients are numbered k = 0 to 23 in this order: lane 0 c1, c2, c3, n
 Coefficient sets
 ----------------
 
-There are three copies of the coefficients, thresholds and target levels. Register writes change the *shadow set*. A commit copies the shadow set into the *pending set* and is acknowledged at once, whatever the input is doing. Each frame loads the pending set as its *active set* when it starts, and uses it for all its blocks. So frame F uses the shadow set as it stood at the last commit accepted at or before edge a(F) + K\ :sub:`commit`, or the reset values when no commit came before that edge. Two commits close together are both executed, and a frame uses the later one if both lie before its edge. The status bit 0 rises with a commit and falls when a frame loads the pending set. After reset the shadow, pending and active sets are all zero.
+There are three copies of the coefficients, thresholds and target levels. Register writes change the *shadow set*. A commit copies the shadow set into the *pending set* and is acknowledged at once, whatever the input is doing. Each frame loads the pending set as its *active set* when it starts, and uses it for all its blocks. So frame F uses the shadow set as it stood at the last commit accepted at or before edge a(F) + K\ :sub:`commit`, or the reset values when no commit came before that edge. Two commits close together are both executed, and a frame uses the later one if both lie before its edge. The status bit 0 rises with a commit and falls when a frame loads the pending set. A read of the status register accepted at edge c counts exactly the frames with a(F) + K\ :sub:`status` ≤ c, and shows bit 0 set exactly when the last commit accepted before edge c has not been loaded by one of those frames. After reset the shadow, pending and active sets are all zero.
 
 A reading of the shadow registers is never affected by commits or frames.
 
@@ -196,7 +196,7 @@ LMS counters
 
 Each tile keeps one counter for each coefficient, summed over the four blocks that the tile decides in a frame. Block b (b = 0 to 31) of a frame is decided by engine b, which is engine b mod 4 of tile floor(b / 4). For every decided symbol n of a lane l, while the control bit is 1, the counter of each coefficient of lane l adds sign(e[n]) times sign(d_src[n-j]), where src and j are the source lane and delay of the coefficient (c1, c2, c3: lane l, delays 1, 2, 3; n1, n2: the neighbor's lane, delays 1, 2) and e[n] = y[n] - A d[n] is the error against the target level, computed without saturation. The sign of 0 is 0. The counters are 24-bit signed and saturate at -8,388,608 and +8,388,607.
 
-Symbol 2048F + 64b + i (i = 0 to 63) of frame F is *counted at edge* a(F) + K\ :sub:`count` + 16 + i. A clear accepted at edge c removes every count made at or before edge c + K\ :sub:`clear` and none made after it. A write of the control bit accepted at edge c applies to counts made after edge c + K\ :sub:`clear`. A read of a counter accepted at edge c returns a value that holds every count made at or before edge c and may or may not hold counts made in the following clocks up to its acknowledgment, so the exact value of a counter is known only when no frame is being counted.
+Symbol 2048F + 64b + i (i = 0 to 63) of frame F is *counted at edge* a(F) + K\ :sub:`count` + 16 + i. A clear accepted at edge c removes every count made at or before edge c + K\ :sub:`clear` and none made after it. A write of the control bit accepted at edge c applies to counts made after edge c + K\ :sub:`clear`. A read of a counter accepted at edge c returns a value that holds every count made at or before edge c + K\ :sub:`read` and none made after it.
 
 Reset
 -----
@@ -215,20 +215,31 @@ Timing of sets and counters
      - Value
      - Meaning
    * - K\ :sub:`commit`
-     - see text
+     - 5
      - last edge at which a commit still applies to frame F, counted from a(F)
    * - K\ :sub:`count`
-     - see text
+     - 14
      - edge of the count of the first decided symbol of a frame, counted from a(F)
    * - K\ :sub:`clear`
-     - see text
+     - 4
      - delay from a clear or control write to the counters
+   * - K\ :sub:`read`
+     - 3
+     - last edge whose counts a counter read holds, counted from its accepting edge
+   * - K\ :sub:`status`
+     - 4
+     - first accepting edge of a status read that counts frame F, counted from a(F)
+   * - K\ :sub:`out`
+     - 96
+     - earliest edge at which a word ending in frame F is sent, counted from a(F)
    * - acknowledgment
-     - see text
+     - 6
      - clocks from the accepting edge of a request to the edge that raises ``reg_ack``
    * - minimum reset length
-     - see text
+     - 3
      - consecutive edges that must sample ``rst_n`` low
+
+The derivations are given in the chapter Collector.
 
 Scan
 ----
