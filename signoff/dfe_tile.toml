@@ -20,3 +20,20 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after the floorplan and are stitched into chains after placement"
+
+# the partition's own port budgets: every port is registered inside the tile, and the top takes 450 ps of each path
+[[timing.port]]
+name = ["clk"]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = ["in_*", "rst_n", "scan_*"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["out_*"]
+output_ns = [0.0, 0.45]
+load_ff = 5.0

@@ -1,0 +1,220 @@
+Implementation flow
+===================
+
+The block is implemented by a small Tcl flow over Yosys and OpenROAD, driven by make. Each level
+(``dfe_tile`` and ``dfe_top``) has its own settings and stage scripts under ``flow/BLOCK/``, and both
+share the synthesis script ``flow/synth.tcl`` and the procedures in ``flow/lib/``. The ASAP7 views are
+read where the flow scripts install them (``$FLOW_HOME/platforms/asap7``), and the repository holds
+no copy of them.
+
+Running make
+------------
+
+Every target takes the block as ``BLOCK`` (default ``dfe_tile``) and the thread count as ``THREADS``
+(default 4). The thread count is part of every stage's inputs, so that a run with the same inputs
+repeats exactly.
+
+=================================  ===========================================================
+target                             result
+=================================  ===========================================================
+``make synth``                     ``build/BLOCK/synth.v``
+``make floorplan``                 ``build/BLOCK/floorplan.odb``
+``make global_place``              ``build/BLOCK/global_place.odb``, scan chains stitched
+``make place``                     ``build/BLOCK/place.odb``, repaired and legal
+``make views``                     the tile's LEF and Liberty in ``build/dfe_tile/views/``
+``make picture``                   ``build/BLOCK/reports/STAGE.png`` (``STAGE`` defaults to ``place``)
+``make check-floorplan``           the floorplan check on ``build/BLOCK/STAGE.odb``
+``make check-floorplan-selftest``  the floorplan check on a deliberately broken tile
+``make ci-flow``                   the tile through global placement, then both checks
+=================================  ===========================================================
+
+A stage is redone when the content of its inputs changes, not their dates. Each stage keeps a file
+``build/BLOCK/STAGE.hash`` with the SHA-256 of its scripts, settings, constraints, RTL or previous
+database and the thread count, and rewrites it only when it differs. A fresh checkout with a kept
+``build/`` therefore rebuilds nothing. Logs go to ``build/BLOCK/logs/STAGE.log`` and reports to
+``build/BLOCK/reports/``. A stage writes its database under a temporary name and renames it at the
+end, so a failed stage leaves no database behind, and make stops with the tail of its log.
+
+The top level is added by ``flow/dfe_top/top.mk``, which the Makefile includes. It can declare its
+stages with the same make functions (``synth_stage`` and ``openroad_stage``) and add inputs to a stage
+through a variable named ``BLOCK_STAGE_inputs``, for example the tile views as inputs of the top's
+floorplan.
+
+Stages
+------
+
+Synthesis
+  Yosys reads the RTL named in ``flow/BLOCK/setup.tcl`` with ``read_slang`` and the Liberty of the
+  cells as black boxes. The modules named in ``synth_keep_modules`` keep their hierarchy, so that the
+  instance names of the placed netlist start with their engine (``engine[2].core/...``), and the rest
+  is flattened. Flip-flops take the names of their registers. Flops are mapped to ``DFFHQNx*``, never
+  to ``DFFHQx4``, which has no scan twin. Logic is mapped by ABC to LVT cells for delay, with a delay
+  target of 500 ps and no full- or half-adder cells. Below about 650 ps the netlist no longer
+  changes, so the lower target only asks for the fastest mapping. Scan flops, clock gates, the weak
+  ``xp`` sizes and the latches are kept out of synthesis.
+
+Floorplan
+  The netlist is linked, the functional SDC is read, and the die, rows, tracks, pins, well taps and
+  power grid are built. Every ``DFFHQNx<n>`` is then rebuilt as ``SDFHx<n>`` of the same flavour,
+  with ``SE`` on ``scan_en``, because odb cannot swap masters whose pins differ.
+
+Global placement
+  Every port that switches gets a ``BUFx2`` port buffer, and placement is timing-driven at a density
+  of 0.68 with one site of padding on each side of every cell. The scan chains are then stitched by
+  location.
+
+Placement
+  ``repair_design`` fixes slew, capacitance and fanout, detailed placement legalises, and
+  ``repair_timing`` repairs setup at SS with wire parasitics estimated from the placement (the
+  platform's layer RC). Setup is repaired to 20 ps of slack, which the clock tree and routing will
+  take back. A second detailed placement and mirroring follow. SLVT cells are allowed in repair and
+  LVT is the default.
+
+Views
+  The tile's abstract for the top is written from its latest database (``place.odb`` in this round):
+  an abstract LEF with its occupied layers blocked, and Liberty timing models at SS and FF. Each
+  corner is written in an OpenROAD session of its own, because with several corners loaded every
+  model gets the slow corner's clock-to-output. The views are written from the functional SDC
+  without the clock's driving cell, because ``write_timing_model`` adds that cell's delay to every
+  arc. Until the tile has a clock tree the models use an ideal clock, so they are estimates.
+
+Each OpenROAD stage stops with ``FLOW-FAIL`` on a warning while the SDC is read (for example a name
+that matches nothing), on any finding of ``check_setup`` (unconstrained endpoints, unclocked
+registers, combinational loops), on a supply pin of any cell that is not on a supply net of its kind,
+and on a macro that is not fixed inside the core, on the manufacturing grid and clear of other
+macros. The placement stage also stops on a failed ``check_placement``.
+
+Tile floorplan
+--------------
+
+The tile is a square sized from the synthesized cell area at 60% utilization. The area counts the
+scan flops that replace the plain ones.
+
+==========================================  ==========================
+item                                         value
+==========================================  ==========================
+synthesized cells                            37,036
+flops                                        3,439
+cell area, with the scan flops               4,766 um2 (scan adds 251)
+core at 60%                                  89.208 x 89.640 um
+margin on every side                         1.08 um (four rows)
+die                                          91.368 x 91.800 um
+routing layers                               M2 to M5 for signals, M1 and M2 rails
+==========================================  ==========================
+
+The core width is rounded up to a multiple of four sites (0.216 um) and its height to an even number
+of rows (0.54 um), so that the rows start and end with the same orientation. The margin keeps the pins
+and the ends of the supply straps clear of the rows.
+
+Pins
+  All 479 signal pins lie on the north edge of the tile's own frame, on M5, three tracks (0.144 um)
+  apart. The top places the south row of tiles R0 and the north row MX, so every tile faces the
+  channel between the rows with this edge. The 24 ``in_sample`` bits and 8 ``out_decision`` bits of
+  engine e are centred over engine e's column, ``clk`` lies at the middle of the edge, and the other
+  pins (reset, frame start, LMS controls, the coefficient set, the LMS count and the scan ports)
+  fill the free slots evenly in that order.
+
+Engine groups
+  The four engines stand in four columns along the south of the core, engine 0 in the west. Each
+  column is one quarter of the core wide, and the engines' share of the cell area (56%) sets its
+  height, so each engine is placed at the tile's own 60%. The active set, the LMS counters and the
+  frame control share the band along the north edge, between the pins and the engines, because the
+  coefficient tables and slicer constants reach every engine.
+
+  ==========================  ======================
+  group                        size
+  ==========================  ======================
+  engine, each                 661.5 um2 in 22.30 x 49.68 um
+  shared band                  2,119.8 um2 in 89.21 x 39.96 um
+  ==========================  ======================
+
+  Each engine is a placement region for global placement. The engine loop crosses the four lane
+  slices, so the level registers of the four lanes and their Gray copies (12 flops in each engine,
+  after synthesis merged each lane's level bit 1 into its equal Gray bit) are set at the centre of
+  their region and held there during global placement, and the loop logic gathers round them. Both
+  the regions and the hold are released after global placement, because repair buffers join no
+  group and must sit where they are needed.
+
+Power grid
+  M1 and M2 follow the rows (0.018 um wide, 0.54 um pitch). Pairs of VDD and VSS straps run north to
+  south on M5 (0.12 um wide, 0.072 um apart, 2.976 um pitch, first at 1.5 um), joined to the rails by
+  via stacks. The M5 straps are the tile's supply pins. The top's M8 straps cross them at a pitch of
+  20 um or less, and the tile's own drop is fed at those crossings.
+
+Well taps
+  ``TAPCELL_ASAP7_75t_L`` is placed every 25 um along each row and as the end cap of every row
+  (501 taps and 664 end caps), inside the kit's 30 um.
+
+Scan chains
+  The tile has two chains, ``scan_in[i]`` to ``scan_out[i]``. After global placement the scan flops
+  are sorted by x and split into two bands of equal count, west and east. Each band is walked in
+  vertical strips about 10 um wide, alternately down and up, with an even number of strips, so that
+  each chain starts and ends at the north edge. ``SDFH`` has only ``QN``, so each chain inverts at
+  every flop. The scan inputs drive nothing before stitching, so their port buffers are added with the
+  chains. ``scan_en`` is held at 0 by case analysis in mode ``func``, and ``repair_design`` skips
+  constant nets, so the placement stage releases that case analysis for ``repair_design`` alone to
+  give ``scan_en`` its buffer tree.
+
+Tile constraints
+----------------
+
+``constraints/dfe_tile.func.sdc`` (941.1 ps) and ``constraints/dfe_tile.shift.sdc`` (10 ns) each
+create the clock and source ``constraints/dfe_tile.ports.sdc`` for uncertainty, derates and ports.
+Every tile port is registered inside the tile, and the top drives and samples the tile from
+registers across the channel, so each port path is shared between the levels. The top takes 450 ps
+of it (the register, about 300 um of buffered wire on M6 and M7, and the port buffer) and the tile
+takes the rest, about 460 ps after uncertainty. Port delays count from the mean clock arrival at the
+tile's registers.
+
+===========================  =====================================
+constraint                   value
+===========================  =====================================
+input delay, data inputs     0 to 450 ps, driver ``BUFx2_ASAP7_75t_L``
+output delay                 0 to 450 ps, load 5 fF
+clock driver                 ``BUFx4_ASAP7_75t_L``, left out of the views
+uncertainty                  28 ps setup, 8 ps hold
+derate                       0.95 early, 1.05 late, cells and nets
+``scan_en``                  0 by case analysis in ``func``, timed in ``shift``
+===========================  =====================================
+
+Floorplan check
+---------------
+
+``tools/check_floorplan.tcl`` reads a placed database and the settings of its block
+(``flow/BLOCK/setup.tcl``) in OpenROAD and fails unless all of these hold:
+
+- the utilization of the rows lies between 95% of ``target_utilization`` and ``max_utilization``,
+- no placed cell lies in a hard placement blockage or on a macro with its halo,
+- every signal pin lies on the die edge that ``pin_sides`` gives for it, within the fractions of
+  that edge that the rule gives, on ``max_layer`` or below,
+- every macro has an orientation that ``macro_orientations`` allows,
+- every flop is a scan flop, and each of the ``scan_chains`` chains runs from ``scan_in[i]`` to
+  ``scan_out[i]`` through buffers, scan flops and the chains of hardened blocks, holding all the
+  scan flops of the level between them,
+- the database routes up to ``max_layer``, and the supply pins lie on ``supply_pin_layer``.
+
+A ``pin_sides`` rule is ``{pattern side first last}``, and the first rule whose pattern matches a
+pin binds. The tile has the one rule ``{* north 0 1}``. ``make check-floorplan-selftest`` moves
+``in_sample[0]`` of the placed tile to the west edge in a copy under ``build/dfe_tile/selftest/``
+and passes only if the check then fails on that pin.
+
+Results
+-------
+
+Tile results at SS (0.63 V, 100 C) with 5% OCV, 28 ps uncertainty, scan flops, clock gates, an ideal
+clock and wires estimated from the placement.
+
+======================  ========  ===========  ============  ========  ======
+stage                   cells     WNS (ps)     TNS (ps)      util.     SLVT
+======================  ========  ===========  ============  ========  ======
+synthesis               37,036
+global placement        37,332    -301.1       -10,307.5     60.6%     0%
+placement (repaired)    37,637    +13.2        0             61.7%     1.4%
+======================  ========  ===========  ============  ========  ======
+
+The worst path is the engine loop, from a level register through its 52-load buffer, the neighbour
+term select, the carry-save add and the compare against a slicer constant, to a Gray register. The
+next paths are the other loop registers and the pre-sums fed by the coefficient tables across the
+band. Placed timing is held to 5% of the period (-47 ps) until the clock tree is built, and the
+tile's ceiling is 42,000 cells. The clock tree, routing, hold repair and the views of the final tile
+come in later stages.

@@ -1,0 +1,40 @@
+set design_name dfe_tile
+
+# synthesis
+set rtl_files {
+  rtl/dfe_pkg.sv
+  rtl/dfe_clock_gate.sv
+  rtl/dfe_lane.sv
+  rtl/dfe_engine.sv
+  rtl/dfe_active_set.sv
+  rtl/dfe_lms.sv
+  rtl/dfe_tile.sv
+}
+set synth_keep_modules {dfe_engine dfe_active_set dfe_lms}
+
+# ABC maps every path for its least delay below about 650 ps, so a lower target changes nothing
+set synth_delay_target_ps 500
+
+# constraints by mode
+set sdc_func constraints/dfe_tile.func.sdc
+set sdc_shift constraints/dfe_tile.shift.sdc
+
+# floorplan
+set target_utilization 0.60
+set max_utilization 0.70
+set max_layer M5
+set signal_min_layer M2
+set pin_layer M5
+set strap_pitch 2.976
+set supply_pin_layer M5
+set scan_chains 2
+
+# every signal pin on the north edge, and no macros
+set pin_sides {{* north 0 1}}
+set macro_orientations {}
+
+# the level registers of the engine loop and their Gray copies, by the names that synthesis gives them
+set decision_register_pattern {^engine\[[0-9]+\]\.core/(lane\[[0-9]\]\.slice\.)?((upper_|lower_)?level|code)\[[0-9]+\]_reg$}
+
+# placement
+set place_density 0.68

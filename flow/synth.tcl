@@ -1,0 +1,58 @@
+yosys -import
+
+set block $::env(BLOCK)
+set out $::env(BUILD_DIR)
+source flow/lib/platform.tcl
+source flow/$block/setup.tcl
+
+# cell views
+set map_libraries [liberty_files SS L]
+foreach library [liberty_files SS] {
+  read_liberty -lib $library
+}
+if {[info exists synth_blackbox_views]} {
+  foreach library $synth_blackbox_views {
+    read_liberty -lib $library
+  }
+}
+
+read_slang {*}$rtl_files --top $design_name --keep-hierarchy
+hierarchy -check -top $design_name
+
+# slang names every instance of a module after its parent, so match the prefix
+foreach module $synth_keep_modules {
+  setattr -mod -set keep_hierarchy 1 "$module\$*"
+}
+synth -top $design_name -flatten -noabc
+opt -purge
+
+# flops take the names of their registers, which the floorplan and the scan order look up
+yosys rename -wire -suffix _reg {t:$_*DFF*}
+
+# flops and logic, LVT only
+set library_args {}
+foreach library $map_libraries {
+  lappend library_args -liberty $library
+}
+set dont_use_args {}
+foreach cell $synth_dont_use_cells {
+  lappend dont_use_args -dont_use $cell
+}
+dfflibmap {*}$library_args {*}$dont_use_args
+opt
+setundef -zero
+
+set constraints [open $out/abc.constr w]
+puts $constraints "set_driving_cell [lindex $buffer_cell 0]"
+puts $constraints "set_load 3.9"
+close $constraints
+abc -D $synth_delay_target_ps -constr $out/abc.constr {*}$library_args {*}$dont_use_args
+
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
+insbuf -buf {*}$buffer_cell
+
+tee -o $out/reports/synth_check.txt check -mapped -assert
+tee -o $out/reports/synth_stat.txt stat {*}$library_args
+write_verilog -noattr -noexpr -nohex -nodec $out/synth.v
