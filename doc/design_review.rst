@@ -29,7 +29,7 @@ First review
      - A second commit waited for a frame to apply the first, so with input idle the register port deadlocked.
      - serious
      - A commit is acknowledged at once and replaces a pending set that no frame has loaded.
-     - ``test=commit``, commits with input idle and two commits close together
+     - ``test=commits``, commits with input idle and two commits close together
    * - R4
      - Clock gates that open only in their activity window kept synchronous reset, clears and the pipeline tails from their registers.
      - serious
@@ -44,7 +44,7 @@ First review
      - A threshold of -256 was sliced differently from the definition when y saturated.
      - serious
      - A threshold of -256 is always met, and its constants take the lowest value of the comparison width.
-     - ``test=thresholds``
+     - ``test=limits``
    * - R7
      - The top's own logic was about twice the 18,000-cell estimate.
      - serious
@@ -59,7 +59,7 @@ First review
      - A request held until its acknowledgment was seen twice through the registered ends.
      - minor
      - Four-phase handshake.
-     - ``test=regs``
+     - ``test=registers``
    * - R10
      - A registered ``scan_en`` would toggle during shifting.
      - minor
@@ -79,7 +79,7 @@ First review
      - The error sign of the last positions of a frame could use the next frame's c1 and target level.
      - minor
      - The pipeline after the loop carries c1 d[n-1] and the target level with the data.
-     - ``test=commit``, commits in the gap between frames, with the LMS counters compared
+     - ``test=commits``, commits in the gap between frames, with the LMS counters compared
    * - R14
      - An early throughput window read 24.99 symbols per lane per clock.
      - minor
