@@ -85,7 +85,7 @@ The last word of frame F is written at edge a(F) + ``FEEDER_START_LATENCY`` + ``
 
 A frame brings 81.92 output words on average, and frames start at least 81 clocks apart, so the reader can lag behind the written frames, by up to 82 clocks with continuous input. The lag reaches its settled pattern only after the first 25 frames, and with continuous input a 2,048-clock window of the output holds 2,048 words once the output has run for 2,048 clocks (an earlier window can hold 2,047).
 
-Frame F+2 writes the words of frame F again. The tightest case is word 0 of row 31, which the reader reaches about 80 clocks after frame F is complete and which frame F+2 writes at its first decided position. A cycle count of the pipelines above over the 25-frame pattern with continuous input puts that read 20 edges before the write, and gaps in the input only add to it. Two checks guard the margin in simulation. ``dfe_ram_out`` keeps a flag for every slot that is set by a write and cleared by a read of its word, cleared also by reset, and asserts that no write hits a set flag. The reader asserts that a third frame is never complete while the first is still unread. Both checks are assertions outside synthesis. The macro model flags a read and a write of the same word at one edge, which the margin excludes.
+Frame F+2 writes the words of frame F again. The tightest case is word 0 of row 31, which the reader reaches about 80 clocks after frame F is complete and which frame F+2 writes at its first decided position. A cycle count of the pipelines above over the 25-frame pattern with continuous input puts that read 20 edges before the write, and gaps in the input only add to it. ``dfe_ram_out`` guards the margin in simulation. It keeps a flag for every slot that is set by a write and cleared by a read of its word, cleared also by reset, and asserts that no write hits a set flag. The reader also asserts that a third frame is never complete while the first is still unread, which guards its two-bit count of written frames. That assertion fires only about 62 clocks after an overwrite, so it is no guard of the margin. Both checks are assertions outside synthesis. The macro model flags a read and a write of the same word at one edge, which the margin excludes.
 
 Register block
 --------------

@@ -118,3 +118,38 @@ Second review
      - serious
      - The error is y - A d[n] without saturation, and the sign of 0 is 0.
      - ``test=lms``
+
+Change after review
+-------------------
+
+The output banks were moved from the plan's mapping, bank (e + q div 5) mod 32 for decision q of engine e, to bank (13e + q div 5) mod 32. Word n of a frame then lies in bank n mod 32, so the output reader always reads up to six consecutive banks and needs one small rotator rather than two windows (about 2,000 cells less). The change was reviewed in the same way as the plan, by working cases through it. The cases that held are listed with the fault that was found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Case worked
+     - Severity
+     - Result or fix
+     - Covered by
+   * - C1
+     - All 32 engines write distinct banks for every q and both parities, word 12 (four decisions) included, and each bank, address and slot is written once per frame.
+     - none
+     - Holds, because 13 is odd. A bank holds 13 words of each parity.
+     - every run, through the bank model assertions
+   * - C2
+     - The reader's banks of one clock are distinct, across frame boundaries too, and no bank address is read and written at one edge.
+     - none
+     - Holds. Word 415 lies in bank 31 and word 0 of the next frame in bank 0.
+     - every run, through the macro model's same-word check
+   * - C3
+     - Frame F is read out before frame F+2 overwrites it, with continuous input.
+     - none
+     - Holds with exactly 20 clocks of margin (row 31, word 0 of frame 1). A reader stalled for 20 clocks is flagged by the bank check.
+     - every run, through ``dfe_ram_out``'s slot check
+   * - C4
+     - The reader's own assertion was described as a guard of that margin.
+     - minor
+     - It fires only 62 clocks after the overwrite and guards the written-frame count. Only the bank check guards the margin, and Collector says so.
+     - ``dfe_ram_out``'s slot check

@@ -1,7 +1,7 @@
 Interface
 =========
 
-Tutuila-DFE is seen from outside through four port groups on one clock: the sample input on the west edge, the decision output on the east edge, the register port on the south edge, and the scan ports. Everything that a testbench or a firmware driver needs to predict the outputs bit for bit is given here. The algorithm itself is defined in the specification, sections Number formats and Engine.
+Tutuila-DFE is seen from outside through four port groups on one clock: the sample input on the west edge, the decision output on the east edge, the register port on the south edge, and the scan ports. Everything that a testbench or a firmware driver needs to predict the outputs bit for bit is given here. The algorithm itself is defined in the specification, sections Number formats and Blocks and frames.
 
 Clock edges are counted at the block's ports. An input is *accepted at edge a* when the block samples it at rising edge a of ``clk``. Every port except ``clk`` and ``scan_en`` is registered at the boundary.
 
