@@ -78,8 +78,8 @@ Runs
      - read values, handshake
      - R9
    * - ``test=limits``, seed 7
-     - Extreme samples with seven sets: thresholds of -256 and 255, the clamp of P with c1 d[n-1] taking y below -256, all thresholds at -256 or 255, s beyond 9 bits, and random extreme sets.
-     - decisions, all counters at rest, tallies of each clamp
+     - Extreme samples with twelve sets: thresholds of -256 and 255, the clamp of P with c1 d[n-1] taking y below -256, all thresholds at -256 or 255, s beyond 9 bits, five sets that hold s far from the slicer constants, and random extreme sets.
+     - decisions, all counters at rest, tallies of each clamp and of each far compare
      - R6
    * - ``test=random``, seeds 8 to 10
      - Random sets, random gaps, commits, clears, control writes and reads, and one reset.
@@ -87,6 +87,10 @@ Runs
      - R1, R2, R13
 
 The limits run prints how often each clamp was reached in decided symbols and fails if one never was. The lms run fails unless a clear has landed on each of the 93 positions.
+
+Sets 5 to 9 of the limits run (counted from 0) hold lanes 1 and 2 where P and both neighbor terms have one sign and s lies 1024 or more from the slicer constant T + c1 d[n-1], so that the engine's compare of s with the constant is decided in the top bits of its width. In set 5 every decision is +3, with c1, c2 and both n1 at -64, samples from 0 to 31 and thresholds from -255 to -240, which gives s up to 637 against constants down to -447. Sets 6 to 8 place a threshold of -256 in each slot in turn, whose constant is the lowest of the compare, and thresholds of 40 and 90 in the other two slots, so that the previous decision of each lane takes the values -1, +1 and +3 with small positive sums. Set 9 mirrors set 5 with samples from -32 to -1, decisions of -3 and thresholds from 240 to 255. The run prints these cases for each lane, threshold slot and previous decision, and fails if a case that the definition can reach was never reached (a threshold of -256 never follows a decision of -3).
+
+These sets answer a survivor of the mutation check, the initial propagate of bit 10 held at 1 in the carry prefix of one of the twelve compares of lane 1 (threshold slot 1, previous decision +1). That fault changes a decision only when s exceeds the constant by 1024 or more with P and both neighbor terms at or above zero, and no earlier run reached that case in the compare concerned. Set 6 exposes it within a few frames. The fault cannot show on the negative side, which set 9 still drives so that the compare is exercised near both ends of its range.
 
 Each timing figure of Interface is pinned by the runs. A model with any one of K\ :sub:`commit`, K\ :sub:`count`, K\ :sub:`clear`, K\ :sub:`read`, K\ :sub:`status` or K\ :sub:`out` changed by one clock in either direction fails at least one run.
 

@@ -94,13 +94,18 @@ package dfe_model_pkg;
 
   // One symbol of one lane. History terms are decisions as levels, zero
   // before position 0 of the block.
+  function automatic int partial_sum(int sample, int own2, int own3, int lower2, int upper2,
+                                     int coefficient[SLOTS]);
+    return 4 * sample - coefficient[C2] * own2 - coefficient[C3] * own3
+           - coefficient[N2_LOWER] * lower2 - coefficient[N2_UPPER] * upper2;
+  endfunction
+
   function automatic int equalize(int sample, int own1, int own2, int own3, int lower1, int lower2,
                                   int upper1, int upper2, int coefficient[SLOTS], output int clamps);
     int partial;
     int sum;
     int y;
-    partial = 4 * sample - coefficient[C2] * own2 - coefficient[C3] * own3
-              - coefficient[N2_LOWER] * lower2 - coefficient[N2_UPPER] * upper2;
+    partial = partial_sum(sample, own2, own3, lower2, upper2, coefficient);
     clamps = partial != saturate(partial, LEVEL_BITS) ? CLAMP_PARTIAL : 0;
     partial = saturate(partial, LEVEL_BITS);
     sum = partial - coefficient[N1_LOWER] * lower1 - coefficient[N1_UPPER] * upper1;
@@ -214,6 +219,13 @@ package dfe_model_pkg;
     int clamp_tally[4];
     int floor_tally;
 
+    // Decided symbols of lanes 1 and 2 by threshold slot and own d[n-1],
+    // where P and both neighbor terms have one sign and s lies 1024 or more
+    // beyond T + c1 d[n-1] (for a threshold of -256, any s at or above zero).
+    int lowest_tally[2][3][4];
+    int wide_tally[2][3][4];
+    int mirror_tally[2][3][4];
+
     // open read
     bit read_open;
     bit read_known;
@@ -282,6 +294,15 @@ package dfe_model_pkg;
         clamp_tally[i] = 0;
       end
       floor_tally = 0;
+      for (int lane = 0; lane < 2; lane++) begin
+        for (int t = 0; t < 3; t++) begin
+          for (int v = 0; v < 4; v++) begin
+            lowest_tally[lane][t][v] = 0;
+            wide_tally[lane][t][v] = 0;
+            mirror_tally[lane][t][v] = 0;
+          end
+        end
+      end
       clear_edge.delete();
       clear_mask.delete();
       enable_edge.delete();
@@ -399,6 +420,10 @@ package dfe_model_pkg;
                                          || active_level[lane][T2] == -256)) begin
                 floor_tally++;
               end
+              if (lane == 1 || lane == 2) begin
+                tally_margin(lane, sample(lane, symbol), history[lane][h - 1], history[lane][h - 2],
+                             history[lane][h - 3], lower1, lower2, upper1, upper2);
+              end
             end
             history[lane][h] = level_of(index);
             error[lane] = y - active_level[lane][TARGET] * level_of(index);
@@ -426,6 +451,34 @@ package dfe_model_pkg;
         end
         expected.push_back(word);
         expected_edge.push_back(frame_edge + K_OUT);
+      end
+    endfunction
+
+    function void tally_margin(int lane, int sample, int own1, int own2, int own3, int lower1, int lower2,
+                               int upper1, int upper2);
+      int partial;
+      int lower_term;
+      int upper_term;
+      int sum;
+      int margin;
+      int previous;
+      partial = saturate(partial_sum(sample, own2, own3, lower2, upper2, active_coefficient[lane]), LEVEL_BITS);
+      lower_term = -active_coefficient[lane][N1_LOWER] * lower1;
+      upper_term = -active_coefficient[lane][N1_UPPER] * upper1;
+      sum = partial + lower_term + upper_term;
+      previous = (own1 + 3) / 2;
+      for (int t = 0; t < 3; t++) begin
+        margin = sum - active_level[lane][t] - active_coefficient[lane][C1] * own1;
+        if (partial >= 0 && lower_term >= 0 && upper_term >= 0) begin
+          if (active_level[lane][t] == -256) begin
+            lowest_tally[lane - 1][t][previous]++;
+          end else if (margin >= 1024) begin
+            wide_tally[lane - 1][t][previous]++;
+          end
+        end
+        if (partial < 0 && lower_term <= 0 && upper_term <= 0 && margin <= -1024) begin
+          mirror_tally[lane - 1][t][previous]++;
+        end
       end
     endfunction
 

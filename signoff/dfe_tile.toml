@@ -15,6 +15,15 @@ sdc = ["constraints/dfe_tile.func.sdc"]
 name = "shift"
 sdc = ["constraints/dfe_tile.shift.sdc"]
 
+# the top's banks, simulated around the tile by the top's bench
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["models/fakeregfile_32x46.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -17,6 +17,8 @@ module dfe_tb;
   localparam int UNIFORM = 0;
   localparam int CHANNEL = 1;
   localparam int EXTREME = 2;
+  localparam int POSITIVE = 3;
+  localparam int NEGATIVE = 4;
 
   localparam int WINDOW = 2048;
   localparam int MAX_ERRORS = 10;
@@ -374,6 +376,8 @@ module dfe_tb;
               default: x = int'($urandom_range(63)) - 32;
             endcase
           end
+          POSITIVE: x = int'($urandom_range(31));
+          NEGATIVE: x = -1 - int'($urandom_range(31));
           default: x = int'($urandom_range(63)) - 32;
         endcase
         word[lane * SYMBOLS_PER_WORD * SAMPLE_BITS + s * SAMPLE_BITS +: SAMPLE_BITS] = x[SAMPLE_BITS-1:0];
@@ -1037,16 +1041,20 @@ module dfe_tb;
   endtask
 
   // Thresholds of -256 and 255 and saturation of P and y, one set after
-  // another with extreme samples.
+  // another with extreme samples. Steps 5 to 9 hold lanes 1 and 2 where s
+  // and a slicer constant are far apart, with P and both neighbor terms of
+  // one sign, so that the compare of s with T + c1 d[n-1] uses the top bits
+  // of its width.
   task automatic run_limits();
-    watchdog_clocks = 9000;
+    int missing;
+    watchdog_clocks = 12000;
     input_source = EXTREME;
     clocks(RESET_MIN + 6);
     rst_n = 1;
     clocks(2);
     input_mode = CONTINUOUS;
 
-    for (int step = 0; step < 7; step++) begin
+    for (int step = 0; step < 12; step++) begin
       case (step)
         0: begin
           channel_set(0);
@@ -1102,10 +1110,49 @@ module dfe_tb;
             set_level[lane][T2] = 200;
           end
         end
+        5, 9: begin
+          // every decision +3 (-3 in step 9), so s = P + 384 against T - 192
+          // (s = P - 384 against T + 192)
+          for (int lane = 0; lane < LANES; lane++) begin
+            for (int slot = 0; slot < SLOTS; slot++) begin
+              set_coefficient[lane][slot] = 0;
+            end
+            set_coefficient[lane][C1] = -64;
+            set_coefficient[lane][C2] = -43;
+            set_coefficient[lane][N1_LOWER] = -64;
+            set_coefficient[lane][N1_UPPER] = -64;
+            set_level[lane][T0] = step == 5 ? -255 : 255;
+            set_level[lane][T1] = step == 5 ? -250 : 250;
+            set_level[lane][T2] = step == 5 ? -240 : 240;
+            set_level[lane][TARGET] = step == 5 ? 200 : -200;
+          end
+        end
+        6, 7, 8: begin
+          // one threshold of -256 in a rotating slot, and decisions spread
+          // over -1, +1 and +3 by the other two
+          for (int lane = 0; lane < LANES; lane++) begin
+            for (int slot = 0; slot < SLOTS; slot++) begin
+              set_coefficient[lane][slot] = 0;
+            end
+            set_coefficient[lane][C1] = 10;
+            set_coefficient[lane][C2] = -4;
+            set_coefficient[lane][N1_LOWER] = -6;
+            set_coefficient[lane][N1_UPPER] = -6;
+            set_level[lane][(step + lane) % 3] = -256;
+            set_level[lane][(step + lane + 1) % 3] = 40;
+            set_level[lane][(step + lane + 2) % 3] = 90;
+            set_level[lane][TARGET] = 30;
+          end
+        end
         default: random_set(1);
       endcase
       write_set();
       commit();
+      case (step)
+        5, 6, 7, 8: input_source = POSITIVE;
+        9: input_source = NEGATIVE;
+        default: input_source = EXTREME;
+      endcase
       until_loaded(2 * step + 3);
     end
     drain();
@@ -1117,6 +1164,28 @@ module dfe_tb;
       if (model.clamp_tally[i] == 0) fail("a clamp of the sums was never reached");
     end
     if (model.floor_tally == 0) fail("no threshold of -256 met through the clamp of y");
+
+    // every threshold slot of lanes 1 and 2 far from its constant, after each
+    // reachable d[n-1]
+    missing = 0;
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int t = 0; t < 3; t++) begin
+        $display("lane %0d T%0d, by d[n-1] -3 -1 +1 +3: threshold -256 %0d %0d %0d %0d, s - T - c1 d[n-1] >= 1024 %0d %0d %0d %0d, <= -1024 %0d %0d %0d %0d",
+                 lane + 1, t,
+                 model.lowest_tally[lane][t][0], model.lowest_tally[lane][t][1],
+                 model.lowest_tally[lane][t][2], model.lowest_tally[lane][t][3],
+                 model.wide_tally[lane][t][0], model.wide_tally[lane][t][1],
+                 model.wide_tally[lane][t][2], model.wide_tally[lane][t][3],
+                 model.mirror_tally[lane][t][0], model.mirror_tally[lane][t][1],
+                 model.mirror_tally[lane][t][2], model.mirror_tally[lane][t][3]);
+        for (int v = 1; v < 4; v++) begin
+          if (model.lowest_tally[lane][t][v] == 0) missing++;
+        end
+        if (model.wide_tally[lane][t][3] == 0) missing++;
+        if (model.mirror_tally[lane][t][0] == 0) missing++;
+      end
+    end
+    if (missing > 0) fail($sformatf("%0d cases of the wide compare never reached", missing));
   endtask
 
   // A mix of everything with random sets, gaps, commits, clears and a reset.
