@@ -11,11 +11,11 @@ FLOW_LIB := $(wildcard flow/lib/*.tcl)
 rtl_files = $(shell echo 'source flow/lib/platform.tcl; source flow/$(1)/setup.tcl; puts [join $$rtl_files]' | tclsh)
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE help synth floorplan global_place place views picture check-floorplan \
-	check-floorplan-selftest ci-flow clean-block
+.PHONY: FORCE help synth floorplan global_place place clock global_route route final views picture check-floorplan \
+	check-floorplan-selftest ci-flow ci-views ci clean-block
 
 help:
-	@echo "make synth|floorplan|global_place|place|views|picture BLOCK=dfe_tile|dfe_top [THREADS=4]"
+	@echo "make synth|floorplan|global_place|place|clock|global_route|route|final|views|picture BLOCK=dfe_tile|dfe_top [THREADS=4]"
 	@echo "make check-floorplan BLOCK=... [STAGE=place], make check-floorplan-selftest, make ci-flow"
 
 # A stage is redone when the content of its inputs changes, not their dates. Each stage keeps
@@ -43,6 +43,11 @@ build/$(1)/synth.hash: flow/synth.tcl flow/lib/platform.tcl flow/$(1)/setup.tcl 
 
 build/$(1)/synth.v: build/$(1)/synth.hash
 	$$(call run_tool,$(1),synth,$(YOSYS) -c flow/synth.tcl)
+
+# the synthesized netlist where sign-off reads it
+build/$(1)/synth/$(1).v: build/$(1)/synth.v
+	@mkdir -p $$(@D)
+	cp $$< $$@
 endef
 
 # $(call openroad_stage,block,stage,previous database or netlist)
@@ -54,24 +59,66 @@ build/$(1)/$(2).odb: build/$(1)/$(2).hash
 	$$(call run_tool,$(1),$(2),$(openroad_command) flow/$(1)/$(2).tcl)
 endef
 
+# $(call gds_stage,block): the final DEF streamed to GDS with the cells' own GDS. The block may add
+# macro views through BLOCK_gds_inputs (LEF and GDS files) and BLOCK_gds_allow_empty.
+platform_dir = $(FLOW_HOME)/platforms/asap7
+cell_lefs = $(foreach flavour,L SL R,$(platform_dir)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+cell_gds = $(foreach flavour,L SL R,$(platform_dir)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+define gds_stage
+build/$(1)/gds.hash: flow/lib/stream_gds.py build/$(1)/final/$(1).odb $$($(1)_gds_inputs) FORCE
+	$$(write_hash)
+
+build/$(1)/final/$(1).gds: build/$(1)/gds.hash
+	$$(call run_tool,$(1),gds,$(PYTHON_EXE) flow/lib/stream_gds.py --design $(1) --def build/$(1)/final/$(1).def \
+		--technology $(platform_dir)/KLayout/asap7.lyt --lef $(platform_dir)/lef/asap7_tech_1x_201209.lef \
+		$$(addprefix --lef ,$(cell_lefs) $$(filter %.lef,$$($(1)_gds_inputs))) \
+		$$(addprefix --gds ,$(cell_gds) $$(filter %.gds,$$($(1)_gds_inputs))) \
+		$$(if $$($(1)_gds_allow_empty),--allow-empty '$$($(1)_gds_allow_empty)') --output $$@)
+endef
+
 # tile
 $(eval $(call synth_stage,dfe_tile))
 $(eval $(call openroad_stage,dfe_tile,floorplan,build/dfe_tile/synth.v))
 $(eval $(call openroad_stage,dfe_tile,global_place,build/dfe_tile/floorplan.odb))
 $(eval $(call openroad_stage,dfe_tile,place,build/dfe_tile/global_place.odb))
+$(eval $(call openroad_stage,dfe_tile,clock,build/dfe_tile/place.odb))
+$(eval $(call openroad_stage,dfe_tile,global_route,build/dfe_tile/clock.odb))
+$(eval $(call openroad_stage,dfe_tile,route,build/dfe_tile/global_route.odb))
 
-# The tile's abstract for the top, each timing corner from a session of its own.
-tile_views := build/dfe_tile/views/dfe_tile.lef build/dfe_tile/views/dfe_tile_ss.lib build/dfe_tile/views/dfe_tile_ff.lib
-
-build/dfe_tile/views.hash: $(FLOW_LIB) flow/dfe_tile/setup.tcl flow/dfe_tile/views.tcl constraints/dfe_tile.ports.sdc \
-		constraints/dfe_tile.func.sdc build/dfe_tile/place.odb FORCE
+# fill, the final database, DEF, netlist and SPEF, and the timing with extracted parasitics
+build/dfe_tile/final.hash: $(FLOW_LIB) flow/dfe_tile/setup.tcl flow/dfe_tile/final.tcl $(wildcard constraints/dfe_tile.*.sdc) \
+		build/dfe_tile/route.odb FORCE
 	$(call write_hash,threads $(THREADS))
 
+build/dfe_tile/final/dfe_tile.odb: build/dfe_tile/final.hash
+	$(call run_tool,dfe_tile,final,$(openroad_command) flow/dfe_tile/final.tcl)
+
+$(eval $(call gds_stage,dfe_tile))
+
+# The tile's views for the top, each timing corner from a session of its own. They come from the
+# final database, or from another stage's (TILE_VIEW_STAGE=place) where the top starts early.
+TILE_VIEW_STAGE ?= final
+tile_view_database := $(if $(filter final,$(TILE_VIEW_STAGE)),build/dfe_tile/final/dfe_tile.odb,build/dfe_tile/$(TILE_VIEW_STAGE).odb)
+tile_views := build/dfe_tile/views/dfe_tile.lef build/dfe_tile/views/dfe_tile_ss.lib build/dfe_tile/views/dfe_tile_tt.lib \
+	build/dfe_tile/views/dfe_tile_ff.lib $(if $(filter final,$(TILE_VIEW_STAGE)),build/dfe_tile/views/dfe_tile.v build/dfe_tile/views/dfe_tile.spef)
+
+build/dfe_tile/views.hash: $(FLOW_LIB) flow/dfe_tile/setup.tcl flow/dfe_tile/views.tcl constraints/dfe_tile.ports.sdc \
+		constraints/dfe_tile.func.sdc $(tile_view_database) FORCE
+	$(call write_hash,threads $(THREADS) stage $(TILE_VIEW_STAGE))
+
 build/dfe_tile/views/dfe_tile_ss.lib build/dfe_tile/views/dfe_tile.lef &: build/dfe_tile/views.hash
-	$(call run_tool,dfe_tile,views_ss,env CORNER=SS $(openroad_command) flow/dfe_tile/views.tcl)
+	$(call run_tool,dfe_tile,views_ss,env CORNER=SS STAGE=$(TILE_VIEW_STAGE) $(openroad_command) flow/dfe_tile/views.tcl)
 
 build/dfe_tile/views/dfe_tile_ff.lib: build/dfe_tile/views.hash
-	$(call run_tool,dfe_tile,views_ff,env CORNER=FF $(openroad_command) flow/dfe_tile/views.tcl)
+	$(call run_tool,dfe_tile,views_ff,env CORNER=FF STAGE=$(TILE_VIEW_STAGE) $(openroad_command) flow/dfe_tile/views.tcl)
+
+build/dfe_tile/views/dfe_tile_tt.lib: build/dfe_tile/views.hash
+	$(call run_tool,dfe_tile,views_tt,env CORNER=TT STAGE=$(TILE_VIEW_STAGE) $(openroad_command) flow/dfe_tile/views.tcl)
+
+build/dfe_tile/views/dfe_tile.v build/dfe_tile/views/dfe_tile.spef: build/dfe_tile/views/%: build/dfe_tile/final/dfe_tile.odb
+	@mkdir -p $(@D)
+	cp build/dfe_tile/final/$* $@
 
 # top
 -include flow/dfe_top/top.mk
@@ -81,6 +128,10 @@ synth: build/$(BLOCK)/synth.v
 floorplan: build/$(BLOCK)/floorplan.odb
 global_place: build/$(BLOCK)/global_place.odb
 place: build/$(BLOCK)/place.odb
+clock: build/$(BLOCK)/clock.odb
+global_route: build/$(BLOCK)/global_route.odb
+route: build/$(BLOCK)/route.odb
+final: build/$(BLOCK)/final/$(BLOCK).gds build/$(BLOCK)/synth/$(BLOCK).v
 views: $(tile_views)
 
 # layout picture from the placed database
@@ -107,3 +158,11 @@ ci-flow:
 
 clean-block:
 	rm -rf build/$(BLOCK)
+
+# the tile's views from its placed database, which the top's early check reads
+ci-views:
+	$(MAKE) views BLOCK=dfe_tile TILE_VIEW_STAGE=place
+
+# the checks of every landing (the test command of the README)
+ci:
+	THREADS=$(THREADS) tools/ci.sh

@@ -4,39 +4,58 @@ set -u
 cd "$(dirname "$0")/.."
 
 threads=${THREADS:-4}
-passed=0
-failed=0
-failures=()
+logs=build/ci
+rm -rf "$logs"
+mkdir -p "$logs"
 
+# one step: its output goes to a log of its own, its verdict to a file
 step() {
   local name=$1
   shift
-  echo "== $name"
   local start=$SECONDS
-  if "$@"; then
-    passed=$((passed + 1))
-    echo "== $name passed in $((SECONDS - start)) s"
+  if "$@" > "$logs/$name.log" 2>&1; then
+    echo "passed $((SECONDS - start))" > "$logs/$name.verdict"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "== $name FAILED in $((SECONDS - start)) s"
+    echo "FAILED $((SECONDS - start))" > "$logs/$name.verdict"
+    return 1
   fi
 }
 
-# function: lock, design, bench and mutants of both levels
-step signoff-top-function signoff run signoff/dfe_top.toml --only lock,design,bench,mutants --out build/signoff/ci_top -j "$threads"
-step signoff-tile-function signoff run signoff/dfe_tile.toml --only lock,design,bench,mutants --out build/signoff/ci_tile -j "$threads"
+# function: lock, design, bench and mutants of both levels, side by side
+step signoff-top-function signoff run signoff/dfe_top.toml --only lock,design,bench,mutants --out build/signoff/ci_top -j "$threads" &
+step signoff-tile-function signoff run signoff/dfe_tile.toml --only lock,design,bench,mutants --out build/signoff/ci_tile -j "$threads" &
 
-# the tile through global placement, the floorplan check and its self-test
-step flow-tile make ci-flow THREADS="$threads"
+# the tile through global placement with the floorplan check, then constraints and taps of every level
+{
+  step flow-tile make ci-flow THREADS="$threads" &&
+    step early-tile signoff run signoff/dfe_tile.toml --early build/dfe_tile/global_place.odb --out build/signoff/ci_early_tile -j "$threads" &&
+    step views-tile make ci-views THREADS="$threads" &&
+    step synth-top make synth BLOCK=dfe_top THREADS="$threads" &&
+    step early-top signoff run signoff/dfe_top.toml --early build/dfe_top/synth.v --out build/signoff/ci_early_top -j "$threads"
+} &
+wait
 
-# constraints and taps of every level
-step early-tile signoff run signoff/dfe_tile.toml --early build/dfe_tile/global_place.odb --out build/signoff/ci_early_tile -j "$threads"
-step synth-top make synth BLOCK=dfe_top THREADS="$threads"
-step early-top signoff run signoff/dfe_top.toml --early build/dfe_top/synth.v --out build/signoff/ci_early_top -j "$threads"
+passed=0
+failed=0
+for name in signoff-top-function signoff-tile-function flow-tile early-tile views-tile synth-top early-top; do
+  echo "== $name"
+  if [ -f "$logs/$name.log" ]; then
+    cat "$logs/$name.log"
+  fi
+  if [ -f "$logs/$name.verdict" ]; then
+    read -r verdict seconds < "$logs/$name.verdict"
+  else
+    verdict="FAILED"
+    seconds=0
+    echo "not run, because an earlier step failed"
+  fi
+  echo "== $name $verdict in $seconds s"
+  if [ "$verdict" = passed ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+  fi
+done
 
-if [ "$failed" -gt 0 ]; then
-  echo "failed steps: ${failures[*]}"
-fi
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

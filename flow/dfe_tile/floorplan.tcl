@@ -49,9 +49,12 @@ set swapped [swap_scan_flops scan_en]
 puts "scan flops swapped: $swapped"
 
 # engine groups
-# The engines stand in four columns along the south of the core, in engine order from west to east.
-# The active set, the LMS counters and the frame control share the band along the north edge,
-# between the pins and the engines, because the coefficient tables reach every engine.
+# The engines stand in two rows of two, engines 0 and 1 along the south edge and engines 2 and 3
+# along the north edge, west to east. The active set, the LMS counters and the frame control share
+# the band between the rows. The coefficient tables and slicer constants reach every engine, about
+# 1,400 nets each, and from the middle band they enter each engine along half the core width.
+# With the band at the north and the engines in four columns they crossed into columns a quarter
+# of the width wide, which needed more vertical tracks than M3 and M5 have there.
 set engines 4
 set members [dict create]
 set engine_area [dict create]
@@ -70,15 +73,20 @@ foreach inst [$block getInsts] {
   }
 }
 set engine_total [tcl::mathop::+ {*}[dict values $engine_area]]
-set column_width [expr {$core_width / $engines}]
-set engine_height [expr {floor($core_height * $engine_total / ($engine_total + $shared_area) / $row_height) * $row_height}]
+set column_width [expr {$core_width / 2}]
+set engine_height [expr {floor($core_height * $engine_total / ($engine_total + $shared_area) / 2 / $row_height) * $row_height}]
 
 set region_boxes {}
 for {set engine 0} {$engine < $engines} {incr engine} {
-  set x0 [expr {round(($margin + $engine * $column_width) * $dbu)}]
-  set x1 [expr {round(($margin + ($engine + 1) * $column_width) * $dbu)}]
-  set y0 [expr {round($margin * $dbu)}]
-  set y1 [expr {round(($margin + $engine_height) * $dbu)}]
+  set column [expr {$engine % 2}]
+  set x0 [expr {round(($margin + $column * $column_width) * $dbu)}]
+  set x1 [expr {round(($margin + ($column + 1) * $column_width) * $dbu)}]
+  if {$engine < 2} {
+    set y0 [expr {round($margin * $dbu)}]
+  } else {
+    set y0 [expr {round(($margin + $core_height - $engine_height) * $dbu)}]
+  }
+  set y1 [expr {$y0 + round($engine_height * $dbu)}]
   set region [odb::dbRegion_create $block engine_$engine]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region $x0 $y0 $x1 $y1
@@ -91,7 +99,7 @@ for {set engine 0} {$engine < $engines} {incr engine} {
 
 set file [open $report_dir/floorplan_groups.txt w]
 foreach channel [list stdout $file] {
-  puts $channel [format "shared logic %.1f um2, band %.2f um deep" $shared_area [expr {$core_height - $engine_height}]]
+  puts $channel [format "shared logic %.1f um2, band %.2f um deep" $shared_area [expr {$core_height - 2 * $engine_height}]]
   dict for {engine area} $engine_area {
     puts $channel [format "engine %d: %.1f um2 in %.2f x %.2f um (%.0f%%)" $engine $area $column_width $engine_height \
       [expr {100 * $area / ($column_width * $engine_height)}]]
@@ -137,8 +145,8 @@ for {set engine 0} {$engine < $engines} {incr engine} {
 
 # pins
 # Every signal pin lies on the north edge on M5, three tracks apart. The samples and decisions
-# of engine e are centred over its column, the clock over the middle of the edge, and the other
-# pins fill the free slots in port order.
+# of the two engines of each column are centred over that column, the north engine's first, the
+# clock over the middle of the edge, and the other pins fill the free slots in port order.
 set track 0.048
 set pin_length 0.384
 set first_track [expr {int(ceil(($margin + $track) / $track))}]
@@ -160,15 +168,17 @@ proc port_bits {pattern} {
 set taken [dict create]
 set sample_bits [expr {[llength [port_bits in_sample*]] / $engines}]
 set decision_bits [expr {[llength [port_bits out_decision*]] / $engines}]
-for {set engine 0} {$engine < $engines} {incr engine} {
+for {set column 0} {$column < 2} {incr column} {
   set names {}
-  for {set bit 0} {$bit < $sample_bits} {incr bit} {
-    lappend names "in_sample\[[expr {$sample_bits * $engine + $bit}]\]"
+  foreach engine [list [expr {$column + 2}] $column] {
+    for {set bit 0} {$bit < $sample_bits} {incr bit} {
+      lappend names "in_sample\[[expr {$sample_bits * $engine + $bit}]\]"
+    }
+    for {set bit 0} {$bit < $decision_bits} {incr bit} {
+      lappend names "out_decision\[[expr {$decision_bits * $engine + $bit}]\]"
+    }
   }
-  for {set bit 0} {$bit < $decision_bits} {incr bit} {
-    lappend names "out_decision\[[expr {$decision_bits * $engine + $bit}]\]"
-  }
-  set centre [expr {int(($engine + 0.5) * $slots / $engines)}]
+  set centre [expr {int(($column + 0.5) * $slots / 2)}]
   set slot [expr {$centre - [llength $names] / 2}]
   foreach name $names {
     dict set taken $slot $name

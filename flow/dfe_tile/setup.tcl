@@ -38,3 +38,14 @@ set decision_register_pattern {^engine\[[0-9]+\]\.core/(lane\[[0-9]\]\.slice\.)?
 
 # placement
 set place_density 0.68
+
+# clock tree and repair
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set setup_margin 10
+set hold_margin 10
+
+# routing
+set clock_min_layer M4
+set routing_adjustment 0.25
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -209,3 +209,134 @@ proc report_timing_summary {label} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
   puts [format "%s wns %.1f ps tns %.1f ps" $label [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 }
+
+# setup at the slow corner and hold at the fast one, from the corners loaded in the session
+proc report_corner_timing {label {setup_corner SS} {hold_corner FF}} {
+  global report_dir
+  set file $report_dir/${label}_corners.txt
+  set setup_scene [sta::find_scene $setup_corner]
+  set hold_scene [sta::find_scene $hold_corner]
+  set figures [list \
+    [sta::time_sta_ui [sta::worst_slack_scene $setup_scene max]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $setup_scene max]] \
+    [sta::time_sta_ui [sta::worst_slack_scene $hold_scene min]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $hold_scene min]]]
+  set line [format "%s setup %s wns %.1f ps tns %.1f ps, hold %s wns %.1f ps tns %.1f ps" $label \
+    $setup_corner [lindex $figures 0] [lindex $figures 1] $hold_corner [lindex $figures 2] [lindex $figures 3]]
+  puts $line
+  set channel [open $file w]
+  puts $channel $line
+  close $channel
+  report_checks -path_delay max -scenes $setup_corner -group_path_count 3 -fields {fanout capacitance slew} -digits 1 >> $file
+  report_checks -path_delay max -scenes $setup_corner -group_path_count 30 -format end >> $file
+  report_checks -path_delay min -scenes $hold_corner -group_path_count 3 -fields {fanout capacitance slew} -digits 1 >> $file
+  report_checks -path_delay min -scenes $hold_corner -group_path_count 30 -format end >> $file
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+  return $figures
+}
+
+# every pin of the clock network, from the clock port through buffers and clock gates
+proc clock_network_pins {port} {
+  set pins {}
+  set nets [get_nets $port]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+      lappend pins $pin
+      set inst [get_cells -of_objects $pin]
+      set master [get_property $inst ref_name]
+      if {[string match BUF* $master] || [string match INV* $master] || ([string match ICG* $master] && [get_property $pin lib_pin_name] eq "CLK")} {
+        lappend nets {*}[get_nets -of_objects [get_pins -of_objects $inst -filter "direction==output"]]
+      }
+    }
+  }
+  return $pins
+}
+
+# insertion delay, register spread and the worst slew at any pin of the tree, in the loaded corners
+proc report_clock_tree {label} {
+  global report_dir
+  set buffers 0
+  set worst_slew 0.0
+  set worst_pin ""
+  foreach pin [clock_network_pins clk] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst_slew} {
+      set worst_slew $slew
+      set worst_pin [get_full_name $pin]
+    }
+    if {[string match BUF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      incr buffers
+    }
+  }
+  lassign [::clock_arrival::measure clk] name pins means
+  set lines [list [format "%s clock buffers %d, worst slew %.1f ps at %s" $label $buffers $worst_slew $worst_pin]]
+  dict for {corner mean} $means {
+    set times {}
+    dict for {pin corners} $pins {
+      lappend times [dict get $corners $corner]
+    }
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    lappend lines [format "%s %s latency mean %.1f ps, registers %.1f to %.1f ps (%.1f ps spread)" $label $corner \
+      [sta::time_sta_ui $mean] [sta::time_sta_ui $low] [sta::time_sta_ui $high] [sta::time_sta_ui [expr {$high - $low}]]]
+  }
+  set file [open $report_dir/${label}_clock.txt w]
+  foreach line $lines {
+    puts $line
+    puts $file $line
+  }
+  close $file
+}
+
+# Global routing stops with an error while any edge is over capacity, so a database that is
+# written after it has no overflow.
+proc route_globally {congestion_report} {
+  if {[catch {global_route -congestion_report_file $congestion_report -verbose} message]} {
+    fail "global route: $message"
+  }
+  puts "global route: no overflow"
+}
+
+# legalise the cells that repair added or resized, and route only the nets that moved
+proc incremental_placement {congestion_report} {
+  global_route -start_incremental
+  detailed_placement
+  if {[catch {global_route -end_incremental -congestion_report_file $congestion_report} message]} {
+    fail "incremental global route: $message"
+  }
+}
+
+# signal nets with two or more pins and no wire
+proc unrouted_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      incr count
+      if {$count <= 10} {
+        puts "unrouted net [$net getName]"
+      }
+    }
+  }
+  return $count
+}
+
+# masters with no function: taps, fill and decaps
+proc physical_cells {} {
+  set names {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+        lappend names [$master getName]
+      }
+    }
+  }
+  return $names
+}

@@ -1,0 +1,36 @@
+source flow/lib/flow.tcl
+source flow/dfe_tile/setup.tcl
+
+read_libraries {SS FF}
+read_stage $::env(SOURCE_STAGE)
+
+# fill
+filler_placement $fill_cells
+if {[catch {check_placement -verbose} message]} {
+  fail "placement check: $message"
+}
+global_connect
+check_supply_pins
+report_cells final
+
+# The database and the DEF are written before extraction, which drops the router's patches.
+set final_dir $build_dir/final
+file mkdir $final_dir
+write_db $final_dir/$design_name.odb.partial
+write_def $final_dir/$design_name.def
+write_verilog -remove_cells [physical_cells] $final_dir/$design_name.v
+
+# timing with extracted parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $final_dir/$design_name.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $final_dir/$design_name.spef
+}
+set ::clock_tree_built 1
+read_constraints $sdc_func
+check_constraints final
+report_clock_tree final
+report_corner_timing final
+
+file rename -force $final_dir/$design_name.odb.partial $final_dir/$design_name.odb

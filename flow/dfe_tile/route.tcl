@@ -1,0 +1,23 @@
+source flow/lib/flow.tcl
+source flow/dfe_tile/setup.tcl
+
+read_stage global_route
+
+detailed_route -output_drc $report_dir/route_drc.rpt -output_maze $build_dir/logs/route_maze.log \
+  -bottom_routing_layer $signal_min_layer -top_routing_layer $max_layer -verbose 1
+set violations [detailed_route_num_drvs]
+
+# ASAP7 has no antenna rules, as at global routing
+check_antennas -report_file $report_dir/route_antennas.txt
+
+set unrouted [unrouted_nets]
+set file [open $report_dir/route_summary.txt w]
+foreach channel [list stdout $file] {
+  puts $channel "route violations $violations, unrouted nets $unrouted"
+}
+close $file
+if {$violations || $unrouted} {
+  write_db $build_dir/route_failed.odb
+  fail "detailed route leaves $violations violations and $unrouted unrouted nets (build/$block_name/route_failed.odb)"
+}
+write_stage route

@@ -1,0 +1,41 @@
+source flow/lib/flow.tcl
+source flow/lib/scan.tcl
+source flow/dfe_top/setup.tcl
+source flow/dfe_top/views.tcl
+source flow/dfe_top/scan.tcl
+
+read_top_libraries SS
+read_stage floorplan
+read_constraints $sdc_func
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+
+# the channel between the tile rows is held to 30% of cells during global placement, because the placer would
+# otherwise fill it with the logic that talks to the tile pins and leave no horizontal tracks for the buses along
+# it; the detailed placer knows no partial blockage, so it is removed again afterwards
+set channel_bottom [um [[[lindex [instances_of dfe_tile] 0] getBBox] yMax]]
+set channel_top [um [[[lindex [instances_of dfe_tile] 4] getBBox] yMin]]
+set channel_right [um [[[lindex [instances_of dfe_tile] 3] getBBox] xMax]]
+set channel [create_blockage -region [list 0 $channel_bottom $channel_right $channel_top] -max_density 30]
+
+buffer_ports -buffer_cell [lindex $buffer_cell 0]
+global_connect
+
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+global_connect
+odb::dbBlockage_destroy $channel
+
+set lengths [stitch_top_chains $scan_chains 2 10.0]
+puts "top shares of the scan chains: $lengths"
+set flops [flop_count]
+if {[tcl::mathop::+ {*}$lengths] != $flops} {
+  fail "scan chains hold [tcl::mathop::+ {*}$lengths] of $flops top flops"
+}
+
+check_constraints global_place
+check_supply_pins
+check_macros
+estimate_parasitics -placement
+report_cells global_place
+report_timing_summary global_place
+write_stage global_place
