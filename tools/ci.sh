@@ -30,7 +30,7 @@ step signoff-tile-function signoff run signoff/dfe_tile.toml --only lock,design,
   step flow-tile make ci-flow THREADS="$threads" &&
     step early-tile signoff run signoff/dfe_tile.toml --early build/dfe_tile/global_place.odb --out build/signoff/ci_early_tile -j "$threads" &&
     step views-tile make ci-views THREADS="$threads" &&
-    step synth-top make synth BLOCK=dfe_top THREADS="$threads" &&
+    step synth-top make synth BLOCK=dfe_top TILE_VIEW_STAGE=place THREADS="$threads" &&
     step early-top signoff run signoff/dfe_top.toml --early build/dfe_top/synth.v --out build/signoff/ci_early_top -j "$threads"
 } &
 wait
