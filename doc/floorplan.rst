@@ -6,99 +6,100 @@ input registers, the write aligner, the 32 input banks and the read rotator lie 
 eight tiles fill two rows below the notch, and their pins face the channel between the rows, which
 carries the samples, the coefficient set and the decisions. The output banks, the output reader and
 aligner, the output registers and the register block fill the east field beside the tiles, and the
-decisions leave on the east edge below the notch. The register port, the reset, the clock and the
-scan ports are on the south edge.
+decisions leave on the east edge below the notch. The register port and the reset are on the south
+edge under the east field, and the clock and the scan ports on the south edge under the tiles.
 
 .. figure:: floorplan.png
    :width: 100%
 
-   Placed top level: tiles (tan), banks (blue), input side (green), output side (ochre), register
-   block (purple) and port pins (red). The north-east corner is not part of the die.
+   The placed top level of the trial run, drawn by ``make picture BLOCK=dfe_top``: tiles (tan), banks
+   (blue), input side (green), output side (ochre), register block (purple), other cells (grey) and
+   port pins (red). The north-east corner is not part of the die.
 
 The floorplan is written by ``flow/dfe_top/floorplan.tcl``. It finds the tiles and banks by their
-master names and orders them by the index in their instance names, finds the ports by name pattern,
+master names and orders them by the first index in their instance names, finds the ports by name,
 and computes every position from the tile's abstract, so that it follows the tile until the outline is
-fixed at RTL freeze. All figures below are in um.
+fixed at RTL freeze. All lengths below are in um.
 
 Outline
 -------
 
 The die has an aspect ratio of 1.5 with the long side east-west. The north-east corner, 30% of the
-width by 35% of the height, is cut out for the ADC calibration block. The die is a six-sided polygon
-(``initialize_floorplan -die_area`` with six vertices), and the core is the same polygon 1.08 um
-inside it. OpenROAD cuts the rows to the polygon, so no row, cell or pin lies in the notch. The pin
-placer fails on a die that is not a rectangle when pins are held to edge regions, so the pins are
-placed by script (see Pins).
+width by 35% of the height, is cut out for the ADC calibration block. The die is a polygon of six
+vertices (``initialize_floorplan -die_area``), and the core is the same polygon 1.08 inside it.
+OpenROAD cuts the rows to the polygon and covers the notch with a placement blockage and with routing
+obstructions on every layer, so no cell, wire or pin can lie there. The pin placer fails on such a die
+when pins are held to parts of an edge, so the pins are placed by script (see Pins).
 
-The height of the die is the smallest multiple of 5.4 um that keeps the tile array, with the core
-margin above and below it, under the notch. With that multiple every edge of the die and of the notch
-falls on the row pitch (0.27) and the site pitch (0.054).
+The height of the die is the smallest multiple of 5.4 that keeps the tile array, with the core margin
+above and below it, under the notch. With that multiple every edge of the die and of the notch falls
+on the row pitch (0.27) and the site pitch (0.054).
 
-.. list-table:: Derivation of the die
+.. list-table:: Derivation of the die (trial run)
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 30 40 30
 
    * - Item
      - Rule
      - Value
    * - tile outline w x h
      - tile abstract, 60% starting utilization
-     - 88.92 x 88.92
+     - 91.368 x 91.8
    * - tile array width
      - 4w + 3 x 4.32
-     - 368.64
+     - 378.432
    * - tile array top
      - 1.08 + 4.32 + 2h + 9.72
-     - 192.96
+     - 198.72
    * - die height H
      - smallest multiple of 5.4 with 0.65 H >= top + 2 x 1.08
-     - 302.40
+     - 313.2
    * - die width W
      - 1.5 H
-     - 453.60
+     - 469.8
    * - notch
      - 0.3 W by 0.35 H, from (0.7 W, 0.65 H)
-     - 136.08 x 105.84 from (317.52, 196.56)
+     - 140.94 x 109.62 from (328.86, 203.58)
    * - die area
      - W H less the notch
-     - 122,770 um2
+     - 131,690 um2
 
-The plan's first figure of 410 x 273 assumed a tile of about 71 x 71. The tile abstract of the trial
-run is 88.92 x 88.92, and the tile array alone sets the die, because its east column lies under the
-notch. The areas that the die then offers are these.
+The plan's first figure of 410 x 273 assumed a tile of about 71 x 71. The trial tile is larger, and the
+tile array alone sets the die, because its east column lies under the notch. The regions that the die
+then offers are these.
 
-.. list-table:: Areas of the die (trial run)
+.. list-table:: Regions of the die (trial run)
    :header-rows: 1
-   :widths: 30 25 45
+   :widths: 22 22 56
 
    * - Region
      - Size
      - Contents
    * - tile array
-     - 368.64 x 187.56
-     - 8 tiles, 63,250 um2 of outlines
+     - 378.4 x 193.3
+     - 8 tiles, 67,100 um2 of outlines
    * - north band
-     - 316.4 x 108.4
-     - 32 input banks (7,490 um2) and the input side
+     - 326.7 x 113.4
+     - 32 input banks (7,490 um2), the input registers, the write aligner and both input rotators
    * - east field
-     - 82.8 x 194.4
-     - 32 output banks (3,270 um2), the output side and the register block
+     - 89.2 x 201.4
+     - 32 output banks (3,270 um2), the output side, the output registers and the register block
    * - top logic
      -
-     - 30,826 cells and 4,320 um2 from the trial synthesis, 5,840 um2 placed with scan and repair
+     - 30,826 cells and 4,322 um2 at trial synthesis, 5,960 um2 placed with scan flops, buffers and
+       repair
 
-The top's own logic takes less than a tenth of the rows that the tiles leave around them. The die
-cannot shrink below the tile array, so the north band and the east field are sized by the tiles and
-the notch, not by their logic.
+The top's own logic fills about 12% of the rows that the tiles and banks leave. The die cannot
+shrink below the tile array, so the north band and the east field are sized by the tiles and the
+notch, not by their logic.
 
 Tile array
 ----------
 
 The tiles stand in two rows of four, flush with the west core edge and 4.32 above the south core
-edge. The strip below the south row holds the port buffers of the south pins and the clock entry.
-Tiles 0 to 3 form the south row from west to east, placed R0, and tiles 4 to 7 the north row, placed
-MX. Every tile has all its pins on its north edge in its own view, so both rows face the channel
-between them.
+edge. The strip below the south row holds the buffers of the south pins and the clock entry. Tiles 0
+to 3 form the south row from west to east, placed R0, and tiles 4 to 7 the north row, placed MX. Every
+tile has all its pins on its north edge in its own view, so both rows face the channel between them.
 
 .. list-table:: Tile array
    :header-rows: 1
@@ -111,21 +112,24 @@ between them.
      - 9.72
    * - south strip
      - 4.32
-   * - halo of rows around every tile
+   * - halo of rows around every tile and bank
      - 0.54
 
-Both channels stay within the 10 um that the specification allows. The column gaps hold rows for
-repeaters. The row channel holds the repeaters and the last register stages that drive the tile pins,
-and the buses along it are routed on M6 and M7 over the tiles, which use M1 to M5 only.
+Both channels stay within the 10 um that the specification allows. The buses along the row channel are
+routed on M6 and M7 over the tiles, which use M1 to M5 only. During global placement the row channel
+is held to 30% of cells by a partial placement blockage, which is removed before legalization, because
+the placer would otherwise fill the channel with every register that talks to a tile pin and leave no
+horizontal tracks for the buses. For the same reason the top places at a target density of 0.35: the
+rotators are dense in wires, and the die has room to spread them.
 
 Macro columns
 -------------
 
 Every bank has all its signal pins on the left edge of its master, on M4. The banks stand in column
 pairs that face one pin channel of 4.32: the west column of a pair is mirrored (MY) so that its pins
-face east, and the east column is placed R0. The channel keeps three rows of cells after the halos of
-0.54 on both sides, enough for the bank wrappers. The bank pitch in a column is a multiple of the M4
-pitch (0.048), so the pins of every bank stay on the M4 tracks.
+face east, and the east column is placed R0. The channel keeps 3.24 of rows between the halos, for the
+bank wrappers. The bank pitch in a column is a multiple of the M4 pitch (0.048), so the pins of every
+bank stay on the M4 tracks.
 
 .. list-table:: Bank columns
    :header-rows: 1
@@ -143,15 +147,16 @@ pitch (0.048), so the pins of every bank stay on the M4 tracks.
      - 16.8
      - 10.8 east of the tile array, centred on the channel between the tile rows
 
-Bank b of the input side is in pair b div 4, and bank b of the output side in pair b div 16. The
-input pairs leave 52 under them for the rotators and 18 between neighbouring pairs. The output
-columns sit where the decisions leave the row channel, and the output side and the register block
-have the 45 east of them and the south of the field.
+Input bank b is in pair b div 4, and output bank b in pair b div 16. The input pairs leave 57 under
+them and 17 between neighbouring pairs for the rotators. Every stage of the read rotator gathers words
+from across the whole field, so its logic gathers in the middle of the band, where the wires meet. The
+output columns stand where the decisions leave the row channel, and the output side and the register
+block take the 41 east of them and the south of the field.
 
 Pins
 ----
 
-The pins are placed in the order of their names, each port group spread evenly over its span.
+The pins of a group are placed in the order of their names and spread evenly over their span.
 
 .. list-table:: Pins
    :header-rows: 1
@@ -176,10 +181,17 @@ The pins are placed in the order of their names, each port group spread evenly o
      - south
      - M5
      - at W / 2
-   * - ``scan_en``, ``scan_in``, ``scan_out``
+   * - ``scan_en``
      - south
      - M5
-     - from 10.8 to W / 2 - 10.8
+     - 4.32 east of ``clk``
+   * - ``scan_in[i]``, ``scan_out[i]``
+     - south
+     - M5
+     - under tile column (i div 2) mod 4, in the west 40% of the column
+
+Chain i runs through chain i mod 2 of tile i div 2, so its pins lie under that tile or the tile of the
+south row below it.
 
 Power grid
 ----------
@@ -214,20 +226,20 @@ The top's grid is written by ``flow/dfe_top/pdn.tcl``. VDD and VSS alternate in 
      - 10.0
      - the whole die
 
-The M5 straps stand 1.08 apart by net, so every pin channel and every column gap of 3.24 um of rows
-holds a strap of each net. M2 connects to M5 and M5 to M6. M5 reaches M8 through stacked vias with
-at most two rows of cuts, which keeps their landing pads on M6 and M7 small, and M8 connects to M9.
-The M6 pitch of 5.4 and the M8 pitch of 10.8 share one phase, so every M5 to M8 stack lands between
-two M6 pairs and never on an M6 strap of the other net.
+The M5 straps of the two nets stand 1.08 apart, so every pin channel and every column gap of 3.24 of
+rows holds a strap of each net. M2 connects to M5 and M5 to M6. M5 reaches M8 through stacked vias with
+at most two rows of cuts, which keeps their landing pads on M6 and M7 small, and M8 connects to M9
+with cuts 0.114 apart. The M6 pitch of 5.4 and the M8 pitch of 10.8 share one phase, so every M5 to M8
+stack lands between two M6 pairs and never on an M6 strap of the other net.
 
 The tiles' M5 straps are their supply pins. An instance grid for ``dfe_tile`` joins them to every M8
 strap that crosses the tile, so a tile is fed at crossings 10.8 apart in each net, within the 20 that
-its drop analysis assumes. The tile receives no M5 or M6 strap of the top.
+its drop analysis assumes. The top lays no M5 or M6 strap over a tile.
 
-An instance grid for the banks lays M5 straps (0.12 wide, 2.0 apart by net, from 1.0 inside the bank)
-across every bank. They join the banks' M4 supply pins and reach the top's M6 and M8 straps.
+An instance grid for the banks lays M5 straps (0.12 wide, 2.0 apart in each net, from 1.0 inside the
+bank) across every bank. They join the banks' M4 supply pins and reach the top's M6 and M8 straps.
 
-The M9 straps are 10 apart by net, so a bump on a 40 um grid lands on a strap of its own net
+The M9 straps of each net are 10 apart, so a bump on a 40 um grid lands on a strap of its own net
 wherever the grid starts, and the drop analysis takes the bumps' points on M9 as its sources. The
 static drop of the top is limited to 1.5% of the supply. Its analysis needs ``set_layer_rc`` on M8
 and M9, which the platform leaves without resistance.
@@ -248,4 +260,40 @@ the clock pins of the eight tiles and the 64 clock pins of the banks.
 - Clock wires are estimated on M5 (``set_wire_rc -clock -layer M5``), because the platform's default
   clock resistance is more than twice that of M5.
 
-The tree is built in the next round of the flow.
+The tree is built in a later stage of the flow.
+
+Trial results
+-------------
+
+The trial run placed the top against a tile abstract written from the tile's placed database and timed
+it at SS in mode ``func`` with scan flops, clock gates, 5% OCV, 28 ps of setup uncertainty, ideal
+clocks and wires estimated from the placement. Every figure rests on the tile's abstract and on the
+banks' typical-only model, so all of them are estimates.
+
+.. list-table:: Trial placement of the top
+   :header-rows: 1
+
+   * - Figure
+     - After global placement
+     - After detailed placement and repair
+   * - cells (taps left out)
+     - 33,867
+     - 34,452
+   * - cell area
+     - 5,759 um2
+     - 5,934 um2
+   * - WNS, TNS at SS
+     - -46.4 ps, -2,708 ps
+     - +20.2 ps, 0 ps
+   * - slew, capacitance and fanout violations
+     -
+     - none
+   * - scan chains
+     - 16 of 376 or 377 top flops, each through one tile chain
+     -
+
+The worst paths after repair run from the address register of the register block through the read
+select to the ``reg_rdata`` port registers, with about ten levels of logic. Global routing with five
+rounds of rip-up on the placed cells leaves an overflow of 3,363 in 2,419 of its cells, mostly
+horizontal in the middle of the input bank field, where the rotator wires meet, and along the
+channel between the tile rows. The clock tree, routing and the timing at FF are not run yet.

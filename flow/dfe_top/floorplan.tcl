@@ -51,17 +51,15 @@ foreach channel [list stdout $file] {
 }
 close $file
 
-# scan flops
-set swapped [swap_scan_flops scan_en]
-puts "scan flops swapped: $swapped"
-
+# tiles
+set index 0
 foreach tile [instances_of dfe_tile] {
-  set index [lsearch [instances_of dfe_tile] $tile]
   set column [expr {$index % 4}]
   set row [expr {$index / 4}]
   set x [expr {$tiles_left + $column * ($tile_width + $tile_gap)}]
   set y [expr {$tiles_bottom + $row * ($tile_height + $row_channel)}]
   place_macro -macro_name [$tile getName] -location [list $x $y] -orientation [expr {$row ? "MX" : "R0"}]
+  incr index
 }
 
 # bank columns
@@ -136,6 +134,10 @@ foreach inst [concat [instances_of dfe_tile] $input_banks $output_banks] {
     fail "[plain_name $inst] reaches into the notch"
   }
 }
+
+# scan flops
+set swapped [swap_scan_flops scan_en]
+puts "scan flops swapped: $swapped"
 
 # rows, taps and end caps
 # a halo of one row keeps standard cells off the macro edges and leaves the pin channels most of their rows

@@ -10,15 +10,21 @@ set_dont_use $dont_use_cells
 estimate_parasitics -placement
 report_timing_summary before_repair
 
-# electrical repair, then setup repair on the legal placement
-# scan_en is released from its case analysis for repair_design alone, which skips constant nets, so that it gets a
-# buffer tree to its scan flops and clock gates
-unset_case_analysis [get_ports scan_en]
-repair_design
-set_case_analysis 0 [get_ports scan_en]
+# electrical repair, then setup repair on the legal placement, then electrical repair of what setup repair moved
+# The scan ports are released from their case analysis for repair_design alone, which skips constant nets, so that
+# scan_en gets a buffer tree to its scan flops and clock gates and every scan input gets repeaters to its chain.
+proc repair_electrical {} {
+  set scan_inputs [get_ports {scan_en scan_in*}]
+  unset_case_analysis $scan_inputs
+  repair_design
+  set_case_analysis 0 $scan_inputs
+}
+
+repair_electrical
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
+repair_electrical
 detailed_placement
 optimize_mirroring
 global_connect

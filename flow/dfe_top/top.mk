@@ -15,3 +15,8 @@ $(eval $(call synth_stage,dfe_top))
 $(eval $(call openroad_stage,dfe_top,floorplan,build/dfe_top/synth.v))
 $(eval $(call openroad_stage,dfe_top,global_place,build/dfe_top/floorplan.odb))
 $(eval $(call openroad_stage,dfe_top,place,build/dfe_top/global_place.odb))
+
+# overflow estimate from global routing of the placed top, before the clock tree
+.PHONY: congestion-top
+congestion-top: build/dfe_top/place.odb
+	$(call run_tool,dfe_top,congestion,$(openroad_command) flow/dfe_top/congestion.tcl)
