@@ -239,19 +239,19 @@ The plan sized the block from estimates, and the trial runs replace them. The di
      - Limit
    * - cells per tile
      - 21,000
-     - 37,036 after synthesis
+     - 37,282 placed (run T2)
      - 42,000
    * - cells of the top's own logic
      - about 30,000
-     - 30,826 after synthesis
+     - 34,452 placed (run P1)
      - 36,000
    * - cells of the block
      - about 198,000
-     - about 327,000
+     - about 343,000 after the tile's clock tree (runs T2 and P1)
      -
    * - tile outline at 60% utilization
      - about 71 x 71 um
-     - 91.4 x 91.8 um
+     - 90.3 x 90.2 um (run T2)
      - channels of 10 um at most
    * - SRAM macros
      - 10,760 um2, about 19,500 um2 with pin channels
@@ -259,14 +259,14 @@ The plan sized the block from estimates, and the trial runs replace them. The di
      -
    * - die
      - about 410 x 273 um
-     - 453.6 x 302.4 um
+     - 469.8 x 313.2 um (run P1)
      - aspect ratio 1.5
    * - notch
      - about 123 x 96 um
-     - 136.08 x 105.84 um
+     - 140.94 x 109.62 um (run P1)
      - 30% of the width by 35% of the height
 
-The trial figures of the tile are given in Implementation flow, section Tile floorplan, and those of the die and the top's own logic in Floorplan, section Outline. The tile comes out 76% above the plan's estimate, and the tile array, not the logic of the top, now sets the die. The same figures support four engines per tile. The four engines take 56% of the tile's cell area, so a fifth would add about 14% and bring the tile to about 42,000 cells, the ceiling, with no room left for repair.
+The trial figures of the tile are given in Implementation flow, section Tile floorplan, and those of the die and the top's own logic in Floorplan, section Outline. The tile comes out 78% above the plan's estimate, and the tile array, not the logic of the top, now sets the die. The same figures support four engines per tile. The four engines take 56% of the tile's cell area, so a fifth would add about 14% and bring the tile to about 42,000 cells, the ceiling, with no room left for repair.
 
 The top's own logic must stay under its ceiling of 36,000 cells. To keep it there, the read rotator carries one symbol time per bank (24 bits) rather than the two of a bank word, and every rotator is a barrel rotator whose depth grows with log2(32), built from stages of two-input or four-input selects. The half of the bank word for the current position is chosen at the banks, which is possible because all engines read the same position. The plan counted about 35,000 cells with a 48-bit read rotator. The narrower rotator removes about 3,100 selects and 1,536 registers, which leaves about 30,000.
 

@@ -8,7 +8,7 @@ The picture shows the placed tile of run T2 (engines in colour, decision registe
 
 ## Targets and results
 
-Figures come from commit d856064 and the runs named in runs/index.rst. Nothing is signed off yet: the design has been taken through placement (both levels) and the clock tree (tile), and the sign-off command has run only its function, lock and early checks.
+Figures come from commits d856064 (tile) and f156435 (top) and the runs named in runs/index.rst. Nothing is signed off yet: the design has been taken through placement (both levels) and the clock tree (tile), and the sign-off command has run only its function, lock and early checks.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -17,13 +17,13 @@ Figures come from commit d856064 and the runs named in runs/index.rst. Nothing i
 | Mutants | 26 of 30 and 14 of 20 caught | passed at both levels | signoff mutants check, CI |
 | Coverage | 90% of lines and branches | passed (3 of 3 items) | signoff coverage check, outside CI |
 | Tile cells | ceiling 42,000 (estimate 21,000) | 37,282 placed, 38,595 after the clock tree | T2 |
-| Top cells (own logic) | ceiling 36,000 (estimate 18,000) | 33,588 placed | P1 |
-| Block cells | about 186,000 | about 342,000 (8 x 38,595 + 33,588) | T2, P1 |
+| Top cells (own logic) | ceiling 36,000 (estimate 18,000) | 34,452 placed | P1 |
+| Block cells | about 186,000 | about 343,000 (8 x 38,595 + 34,452) | T2, P1 |
 | Tile placed WNS at SS | within 5% of the period (-47 ps) | +21.0 ps | T2 |
 | Tile WNS and hold after the clock tree | met at SS and FF | +9.9 ps setup, +10.0 ps hold | T2 |
-| Top placed WNS at SS | within 5% of the period (-47 ps) | see runs/index.rst, P1 | P1 |
+| Top placed WNS at SS | within 5% of the period (-47 ps) | +20.2 ps | P1 |
 | Tile utilization | 60% at start | 60% core sizing, 62.8% after repair | T2 |
-| Outline | 1.5:1 with a 30% x 35% north-east notch | 453.6 x 302.4 um, notch 136.08 x 105.84 um | P1 |
+| Outline | 1.5:1 with a 30% x 35% north-east notch | 469.8 x 313.2 um, notch 140.94 x 109.62 um | P1 |
 | Routing, DRC, LVS, IR drop, sign-off timing | as the specification | not run yet | |
 | Vt mix | SLVT at most 25%, then at least 35% RVT by ECO | 0.4% SLVT placed (tile); ECO not done | T2 |
 
@@ -36,7 +36,8 @@ Open:
 - Clock trees, routing, GDS, hand-off views, full sign-off and RTL freeze of both levels are the next work. The tile's global routing on M2 to M5 needs extra iterations to clear its overflow (run T3).
 - The LMS counters' saturation is tested only by a run of 5.4 million clocks that is too long for the bench list (see doc/verification.rst).
 - Three mutants of the tile survive. Each changes only the enable of a clock gate and no port.
-- CI takes about 20 minutes against an aim of 20.
+- The top of run P1 was placed around the tile abstract of run T1, which is 1 um larger each way than the tile of run T2.
+- CI takes about 13 minutes on this machine.
 
 ## Using the repository
 
