@@ -108,9 +108,11 @@ Known gaps
 ----------
 
 - Counter saturation and the wrap of the frame count are covered only by the long run, which sign-off does not run.
-- Verilator simulates two states, so unknown values after reset are left to the four-state simulation of the top. The random start state in RTL runs is the state left by traffic, and the power-up state is random only in the gate-level runs.
-- ``scan_en`` and ``scan_in`` are held at 0, and ``scan_out`` is not checked. Scan is covered by the scan shift simulation.
+- Verilator simulates two states, so unknown values after reset are left to a four-state simulation of the top, which is not written yet. The random start state in RTL runs is the state left by traffic, and the power-up state is random only in the gate-level runs.
+- ``scan_en`` and ``scan_in`` are held at 0, and ``scan_out`` is not checked. A scan shift simulation through every chain is planned and not written yet.
 - Only ``TILE_ENGINES`` = 4 is simulated.
 - Resets are applied at the minimum length and longer. A shorter reset is outside the specification and is not tried.
 - Interface does not say what bits 31 to 1 of the control register read back, nor what ``reg_rdata`` carries while a write is acknowledged. The bench expects 0 in both cases.
 - The bank models' own checks for a write over a word that has not been read (finding R5) are part of the macro models, not of the testbench.
+- Three mutants of the tile survive the mutation check, which passes with them. Each changes only the enable of the engines' clock gate (``engine_enable`` stuck at 1, ``in_start | presum_active`` stuck at 1, and the reset value of ``output_active`` inverted, which opens the gate one clock longer). The registers behind the gate load only under their own conditions, so no port changes and no test at the ports can see them. They show only in power.
+- The top's static drop analysis must carry each tile's own power from the workload run at its M8-to-M5 via stacks, and an analysis with a tile at zero current is invalid (Specification, section Power). That check belongs to the sign-off drop runs, which have not run yet.
