@@ -86,7 +86,7 @@ then offers are these.
      - 32 output banks (3,270 um2), the output side, the output registers and the register block
    * - top logic
      -
-     - 30,826 cells and 4,322 um2 at trial synthesis, 5,960 um2 placed with scan flops, buffers and
+     - 30,826 cells and 4,322 um2 at trial synthesis, 5,934 um2 placed with scan flops, buffers and
        repair
 
 The top's own logic fills about 12% of the rows that the tiles and banks leave. The die cannot
@@ -245,9 +245,9 @@ static drop of the top is limited to 1.5% of the supply. Its analysis needs ``se
 and M9, which the platform leaves without resistance.
 
 An estimate on the trial placement with OpenROAD's analyzer (0.7 V, bumps of 16 um on a 40 um grid,
-10 mW in each tile, the specification's bank power and a toggle rate of 0.2 elsewhere, 208 mW in all)
-gave at most 9 mV of drop on VDD at the cells and 7 mV at the tiles' feed points, against the 10.5 mV
-of the limit. The analyzer lumps a bank's current onto one node, which read up to 62 mV; that figure
+10 mW in each tile, the specification's bank power and an input activity of 0.2 elsewhere, 208 mW in
+all) gave at most 9 mV of drop on VDD at all but six cells and 7 mV at the tiles' feed points, against
+the 10.5 mV of the limit. The six cells, on short rows beside the input banks, read up to 27 mV. The analyzer lumps a bank's current onto one node, which read up to 62 mV. That figure
 does not follow the banks' M4 pins and is left to sign-off, which judges the drop on its own sources.
 
 Clock plan

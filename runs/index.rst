@@ -54,7 +54,7 @@ Every run that decided something is listed here, failed ones too. Timing is at t
      - +20.2
      - 0
      - not run
-     - not run
+     - 3,363 (estimate)
      - not run
      - 34,452 cells of its own, 5,934 um2, die 469.8 x 313.2 um
 
@@ -73,7 +73,7 @@ T3, tile global route
    Global routing on M2 to M5 with 26% of every layer derated reported overflow after its main pass and ran extra iterations (``GRT-0101``, ``GRT-0102 Start extra iteration 32/50`` when this record was written). It had not finished, so routing, DRC and LVS of the tile are not measured.
 
 P1, the top placed
-   The die is a six-sided polygon with the north-east notch cut out, sized so that the tile array with its core margin fits under the notch (see Floorplan). The input banks stand in pairs of columns in the north band and the output banks in four columns in the east field. This run read the tile's abstract from run T1 (91.368 x 91.800 um), so the die is larger than T2's tile needs. Global placement read WNS -46.4 ps. After repair and detailed placement, WNS is +20.2 ps with 34,452 cells of the top's own logic, under the 36,000 ceiling. The worst path runs from ``u_reg_block.address[5]_reg`` to ``reg_rdata[3]_reg``.
+   The die is a six-sided polygon with the north-east notch cut out, sized so that the tile array with its core margin fits under the notch (see Floorplan). The input banks stand in pairs of columns in the north band and the output banks in four columns in the east field. This run read the tile's abstract from run T1 (91.368 x 91.800 um), so the die is larger than T2's tile needs. Global placement read WNS -46.4 ps. After repair and detailed placement, WNS is +20.2 ps with 34,452 cells of the top's own logic, under the 36,000 ceiling. The worst path runs from ``u_reg_block.address[5]_reg`` to ``reg_rdata[3]_reg``. A global-route estimate of five iterations on this placement still leaves an overflow of 3,363 in 2,419 gcells, in the middle of the input-bank field where the rotator wires meet and along the channel between the tile rows. A placement density of 0.35 and a partial blockage that holds the row channel to 30% during global placement brought it down from 16,575. The top is not ready for detailed routing.
 
 .. image:: dfe_top_place.png
    :width: 600

@@ -36,6 +36,7 @@ Open:
 - Clock trees, routing, GDS, hand-off views, full sign-off and RTL freeze of both levels are the next work. The tile's global routing on M2 to M5 needs extra iterations to clear its overflow (run T3).
 - The LMS counters' saturation is tested only by a run of 5.4 million clocks that is too long for the bench list (see doc/verification.rst).
 - Three mutants of the tile survive. Each changes only the enable of a clock gate and no port.
+- The top's placement of run P1 still overflows in a global-route estimate (3,363 in 2,419 gcells), around the input-bank field and the channel between the tile rows.
 - The top of run P1 was placed around the tile abstract of run T1, which is 1 um larger each way than the tile of run T2.
 - CI takes about 13 minutes on this machine.
 
