@@ -9,6 +9,35 @@ read_verilog $build_dir/synth.v
 link_design $design_name
 read_constraints $sdc_func
 
+set block [ord::get_db_block]
+
+# tie cells
+# A tie cell whose output reaches no load is removed. Every other load gets a tie cell of its own, so that no
+# constant net runs across a macro field with a slew over the library's limit.
+set unused_ties 0
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+      remove_dangling_net $net
+      incr unused_ties
+    }
+  }
+}
+puts "unused tie cells removed: $unused_ties"
+foreach tie [list $tie_low $tie_high] {
+  repair_tie_fanout [get_lib_pins */[lindex $tie 0]/[lindex $tie 1]]
+}
+# repair_tie_fanout places each tie beside its load, which has no place yet: the global placer places them
+foreach inst [$block getInsts] {
+  if {[string match TIE* [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus NONE
+  }
+}
+
 # tile array
 # two rows of four, south row R0 and north row MX, so that every tile has its pin edge on the channel between the rows
 set tile_master [[ord::get_db] findMaster dfe_tile]
@@ -152,7 +181,8 @@ cut_rows -halo_width_x 0.54 -halo_width_y 0.54
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell -halo_width_x 0.54 -halo_width_y 0.54
 
 # pins
-# placed by script in bit order, because the pin placer fails on a die that is not a rectangle
+# placed by script in bit order, because the pin placer fails on a die that is not a rectangle. A pin is one
+# minimum width wide: the deck's width rules (M4.W.3, M5.W.3) flag a pin of twice the minimum.
 proc place_edge_pins {patterns edge layer from to} {
   global die_width
   set names [lsort -dictionary [lmap port [get_ports $patterns] {get_full_name $port}]]
@@ -160,9 +190,9 @@ proc place_edge_pins {patterns edge layer from to} {
   set position [expr {$from + $step / 2}]
   foreach name $names {
     switch $edge {
-      west {set location [list 0 $position]; set size {0.4 0.048}}
-      east {set location [list $die_width $position]; set size {0.4 0.048}}
-      south {set location [list $position 0]; set size {0.048 0.4}}
+      west {set location [list 0 $position]; set size {0.4 0.024}}
+      east {set location [list $die_width $position]; set size {0.4 0.024}}
+      south {set location [list $position 0]; set size {0.024 0.4}}
     }
     place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
     set position [expr {$position + $step}]
