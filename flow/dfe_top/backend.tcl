@@ -7,6 +7,15 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 set clock_cluster_size 20
 set clock_cluster_diameter 50
 set clock_buffer_distance 60
+set clock_tree_options {}
+# registers behind one clone of a clock gate
+set clock_gate_group_limit 32
+# leaves of the tree are delayed by chains of this buffer (about its delay at SS, in ps) to the arrival that the
+# given percentile of them reach, to within the tolerance
+set clock_delay_buffer BUFx2_ASAP7_75t_L
+set clock_delay_buffer_delay 15
+set clock_balance_percentile 98
+set clock_balance_tolerance 6
 
 # tiles and banks on their own clock buffers, with the buffer's delay at SS and FF
 set tile_clock_buffer BUFx6f_ASAP7_75t_L

@@ -20,15 +20,34 @@ set_wire_rc -clock -layer M5
 set banks [detach_clock_pins {fakeregfile_64x64 fakeregfile_32x46} {rclk wclk}]
 set tiles [detach_clock_pins dfe_tile clk]
 
+# Clock gates of many registers are cloned by location and legalized. The enables then reach more gates, so their
+# nets are repaired, with the scan ports released from case analysis as in the placement stage, so that the scan
+# enable's tree reaches the clones' test enables.
+puts "clock gate clones: [clone_clock_gates $clock_gate_group_limit]"
+detailed_placement
+estimate_parasitics -placement
+set scan_inputs [get_ports {scan_en scan_in*}]
+unset_case_analysis $scan_inputs
+repair_design
+set_case_analysis 0 $scan_inputs
+detailed_placement
+
 # clock tree of the flops and clock gates
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-  -distance_between_buffers $clock_buffer_distance -dont_use_dummy_load -repair_clock_nets -apply_ndr none
+  -distance_between_buffers $clock_buffer_distance -dont_use_dummy_load -repair_clock_nets -apply_ndr none {*}$clock_tree_options
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 estimate_parasitics -placement
 report_clock_tree clock_tree_only
 report_clock_groups clock_tree_only
+
+# every leaf of the tree delayed to the arrival of the late leaves
+set balance [balance_leaf_latency SS $clock_balance_percentile $clock_delay_buffer $clock_delay_buffer_delay \
+  $clock_balance_tolerance 3]
+detailed_placement
+estimate_parasitics -placement
+report_clock_groups clock_balanced
 
 # tiles and banks
 set taps [hang_on_tree $tiles $tile_clock_buffer [expr {[mean_register_arrival SS] - [tile_insertion SS]}] SS \
@@ -37,7 +56,7 @@ estimate_parasitics -placement
 lappend taps {*}[hang_on_tree $banks $bank_clock_buffer [expr {[mean_register_arrival FF] - $bank_clock_lead}] FF \
   $bank_clock_buffer_delay]
 set file [open $report_dir/clock_taps.txt w]
-puts $file [join $taps \n]
+puts $file [join [concat $balance $taps] \n]
 close $file
 detailed_placement
 
@@ -51,7 +70,7 @@ report_corner_timing clock_built
 
 # timing repair
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+repair_hold scan_en $hold_margin
 detailed_placement
 optimize_mirroring
 global_connect

@@ -343,3 +343,211 @@ proc report_clock_groups {label} {
   }
   close $file
 }
+
+# Clock gates of many registers spread over a macro field are cloned, one clone for each group of at most $limit
+# registers, found by halving each group across its longer side. Each clone takes the gate's clock, enable and
+# test enable and stands at its group's centre, so that the tree reaches every clone as it reaches a register
+# and the branch behind it is short: the builder balances a gated branch against the others only as a whole.
+# Returns the number of clones.
+proc clone_clock_gates {limit} {
+  set block [ord::get_db_block]
+  set clones 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match ICG* [$master getName]]} {
+      continue
+    }
+    set output [$inst findITerm GCLK]
+    set sinks {}
+    foreach iterm [[$output getNet] getITerms] {
+      if {$iterm ne $output} {
+        lassign [inst_centre [$iterm getInst]] x y
+        lappend sinks [list $iterm $x $y]
+      }
+    }
+    if {[llength $sinks] <= $limit} {
+      continue
+    }
+    set groups [split_sinks $sinks $limit]
+    set base [regsub -all {[^A-Za-z0-9_]+} [plain_name $inst] _]
+    # the gate keeps the first group and moves to its centre
+    place_at_centre $inst [lindex $groups 0]
+    foreach group [lrange $groups 1 end] {
+      incr clones
+      set name "${base}_clone[incr number($base)]"
+      set clone [odb::dbInst_create $block $master $name]
+      foreach pin {CLK ENA SE} {
+        [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "${name}_gclk"]
+      $net setSigType CLOCK
+      [$clone findITerm GCLK] connect $net
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      place_at_centre $clone $group
+    }
+  }
+  return $clones
+}
+
+# groups of at most $limit sinks {iterm x y}, each split at the median across its longer side
+proc split_sinks {sinks limit} {
+  if {[llength $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $index $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_sinks [lrange $sorted $half end] $limit]]
+}
+
+proc place_at_centre {inst sinks} {
+  set x 0
+  set y 0
+  foreach sink $sinks {
+    set x [expr {$x + [lindex $sink 1]}]
+    set y [expr {$y + [lindex $sink 2]}]
+  }
+  set count [llength $sinks]
+  $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
+  $inst setPlacementStatus PLACED
+}
+
+# The builder balances a gated branch against the others only as a whole, which left the top's registers spread
+# over 200 ps. Each leaf of the tree (the buffer, inverter or clock gate that drives register clock pins) is
+# therefore delayed by a chain of buffers in front of its clock input until the mean arrival at its registers
+# comes within $tolerance ps of the arrival that $percentile of the leaves reach in the first round. Leaves later
+# than that stay as they are. A leaf that also drives cells of the tree would delay the leaves below it, so its
+# registers move to a copy of it beside it, which takes the chain instead. Each round measures again, so a chain
+# that fell short grows. Returns a line for each round.
+proc balance_leaf_latency {corner percentile buffer_master unit_delay tolerance rounds} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_master]
+  set lines {}
+  for {set round 0} {$round < $rounds} {incr round} {
+    estimate_parasitics -placement
+    set leaves [leaf_arrivals $corner]
+    set means {}
+    dict for {leaf times} $leaves {
+      lappend means [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    }
+    set sorted [lsort -real $means]
+    # the target is set in the first round, because delayed leaves would raise the percentile in later ones
+    if {$round == 0} {
+      set target [lindex $sorted [expr {int($percentile / 100.0 * ([llength $sorted] - 1))}]]
+    }
+    set added 0
+    set delayed 0
+    set copies 0
+    foreach {leaf times} $leaves mean $means {
+      set count [expr {int(($target - $mean) / $unit_delay)}]
+      if {$target - $mean <= $tolerance || $count < 1} {
+        continue
+      }
+      incr delayed
+      set base [regsub -all {[^A-Za-z0-9_]+} [$leaf getName] _]
+      lassign [$leaf getLocation] x y
+      set output [$leaf findITerm [tree_output_pin $leaf]]
+      set registers {}
+      set tree 0
+      foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+          continue
+        }
+        if {[is_tree_input $iterm]} {
+          incr tree
+        } else {
+          lappend registers $iterm
+        }
+      }
+      if {$tree} {
+        # the registers move to a copy of the leaf, whose other inputs (a gate's enables) join the leaf's nets
+        set copy [odb::dbInst_create $block [$leaf getMaster] "${base}_copy[incr ::balance_count]"]
+        foreach iterm [$leaf getITerms] {
+          set net [$iterm getNet]
+          if {[$iterm getIoType] eq "INPUT" && $net ne "NULL"} {
+            [$copy findITerm [[$iterm getMTerm] getName]] connect $net
+          }
+        }
+        set copy_net [odb::dbNet_create $block "${base}_copy${::balance_count}_clock"]
+        $copy_net setSigType CLOCK
+        [$copy findITerm [tree_output_pin $copy]] connect $copy_net
+        foreach iterm $registers {
+          $iterm disconnect
+          $iterm connect $copy_net
+        }
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        incr copies
+        set leaf $copy
+      }
+      set input [$leaf findITerm [tree_input_pin $leaf]]
+      set net [$input getNet]
+      for {set i 0} {$i < $count} {incr i} {
+        set name "${base}_delay[incr ::balance_count]"
+        set buffer [odb::dbInst_create $block $master $name]
+        set chain [odb::dbNet_create $block "${name}_clock"]
+        $chain setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $chain
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set net $chain
+        incr added
+      }
+      $input disconnect
+      $input connect $net
+    }
+    set line [format "leaf balance round %d at %s: %d leaves, target %.1f ps (%.0f%%), %.1f to %.1f ps, %d delayed by %d buffers, %d copies" \
+      $round $corner [llength $means] $target $percentile [lindex $sorted 0] [lindex $sorted end] $delayed $added $copies]
+    puts $line
+    lappend lines $line
+    if {!$added} {
+      break
+    }
+  }
+  estimate_parasitics -placement
+  return $lines
+}
+
+# clock input and output of a cell of the tree
+proc tree_input_pin {inst} {
+  return [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+}
+
+proc tree_output_pin {inst} {
+  return [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
+}
+
+# whether an input pin is the clock input of a buffer, inverter or clock gate
+proc is_tree_input {iterm} {
+  set inst [$iterm getInst]
+  return [expr {[regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq [tree_input_pin $inst]}]
+}
+
+# {leaf {arrival ...}}: for each cell that drives register clock pins (tiles and banks aside), the arrivals there
+proc leaf_arrivals {corner} {
+  set leaves [dict create]
+  foreach pin [sta::all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set driver [[[$inst findITerm [get_property $pin lib_pin_name]] getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set time [clock_arrival_at $pin $corner]
+    if {$time ne ""} {
+      dict lappend leaves [$driver getInst] $time
+    }
+  }
+  return $leaves
+}

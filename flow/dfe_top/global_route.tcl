@@ -26,7 +26,7 @@ repair_design
 incremental_placement $report_dir/congestion_repair_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
-repair_timing -hold -hold_margin $hold_margin
+repair_hold scan_en $hold_margin
 incremental_placement $report_dir/congestion_repair_timing.rpt
 estimate_parasitics -global_routing
 
