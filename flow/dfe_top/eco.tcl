@@ -6,88 +6,83 @@ source flow/dfe_top/views.tcl
 read_top_libraries {SS FF}
 read_stage route
 set_routing_layers -signal $signal_min_layer-$max_layer -clock $clock_min_layer-$max_layer
-
-# timing with extracted parasitics, as in the final stage
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/eco_before.spef
-foreach corner {SS FF} {
-  read_spef -corner $corner $build_dir/eco_before.spef
-}
 set ::clock_tree_built 1
 read_constraints $sdc_func
 set_dont_use $dont_use_cells
-report_corner_timing eco_before
-
-# The resizer estimates the wires of the nets that it changes from the platform's layer RC. Every
-# other net keeps its extracted parasitics.
 source $platform_dir/setRC.tcl
 
-# repair on the routed database
-# Every connection and position is recorded first, so that only the nets that the repair or the
-# legalisation touched lose their wires and are routed again.
-set before [dict create]
-foreach inst [[ord::get_db_block] getInsts] {
-  set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    lappend state [expr {$net eq "NULL" ? "" : [$net getName]}]
-  }
-  dict set before [$inst getName] $state
-}
+# The global routes are loaded from the database's guides before the repair starts. A fresh session
+# that starts an incremental route without them hands the resizer planar routes with no layers,
+# which reach one pin of a changed net, and repair stops with RSZ-0074.
+estimate_parasitics -global_routing
 
+# timing with the routed database's parasitics, extracted in a session of their own (make rule
+# build/dfe_top/route.spef), because extraction rewrites the wires in memory
+foreach corner {SS FF} {
+  read_spef -corner $corner $build_dir/route.spef
+}
+report_corner_timing eco_before
+
+# repair
+# A net that the resizer changes is estimated from its global route, and every other net keeps its
+# extracted parasitics. Slew is repaired to 10% inside the limit, because the top is routed again
+# afterwards. Hold is repaired with the scan enable released, so that shift paths are repaired too.
+set before [instance_states]
 global_route -start_incremental
+repair_design -slew_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
+repair_hold scan_en $hold_margin
+report_corner_timing eco_repaired
 
-set touched [dict create]
+# legalisation
+# Cells that the repair left alone are locked, so that only new and resized cells move and the
+# global routes of the other nets stay as they were timed.
+set repaired [instance_states]
+set locked {}
 foreach inst [[ord::get_db_block] getInsts] {
-  set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    lappend state [expr {$net eq "NULL" ? "" : [$net getName]}]
-  }
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq $state} {
-    continue
-  }
-  foreach net [lrange $state 4 end] {
-    dict set touched $net 1
-  }
-  if {[dict exists $before $name]} {
-    foreach net [lrange [dict get $before $name] 4 end] {
-      dict set touched $net 1
-    }
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] && [dict get $before $name] eq [dict get $repaired $name]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
-set block [ord::get_db_block]
-set rerouted 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$name eq "" || $net eq "NULL" || [$net isSpecial]} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr rerouted
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
-puts "eco: $rerouted nets routed again"
+if {[catch {check_placement -verbose} message]} {
+  fail "placement check: $message"
+}
+global_connect
+
+# routing
+# Every signal net loses its wires and is routed again from its global route, as in the tile's ECO:
+# routing only the nets of changed cells stopped there with DRT-1231 on a pin that the repair had
+# not touched, because the router found no access point beside the wires that it kept.
+puts "eco: [llength [changed_nets $before [instance_states]]] nets of changed cells"
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 if {[catch {global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt} message]} {
   fail "incremental global route: $message"
 }
-
-detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+detailed_route -output_drc $report_dir/eco_drc.rpt -output_maze $build_dir/logs/eco_maze.log -verbose 1
 set violations [detailed_route_num_drvs]
 set unrouted [unrouted_nets]
-global_connect
-check_supply_pins
-puts "eco violations $violations, unrouted nets $unrouted"
+set file [open $report_dir/eco_summary.txt w]
+foreach channel [list stdout $file] {
+  puts $channel "eco violations $violations, unrouted nets $unrouted"
+}
+close $file
 if {$violations || $unrouted} {
   write_db $build_dir/eco_failed.odb
   fail "the ECO route leaves $violations violations and $unrouted unrouted nets (build/$block_name/eco_failed.odb)"
 }
+
+check_supply_pins
+check_macros
+check_constraints eco
 report_cells eco
 write_stage eco

@@ -27,6 +27,16 @@ $(eval $(call openroad_stage,dfe_top,route,build/dfe_top/global_route.odb))
 # setup and hold repair on the routed database against extracted parasitics, then routing again
 $(eval $(call openroad_stage,dfe_top,eco,build/dfe_top/route.odb))
 
+# the routed database's parasitics for the ECO, from a session of their own; the tile's extraction script
+# serves any level
+build/dfe_top/route_parasitics.hash: $(FLOW_LIB) flow/dfe_tile/extract.tcl build/dfe_top/route.odb FORCE
+	$(write_hash)
+
+build/dfe_top/route.spef: build/dfe_top/route_parasitics.hash
+	$(call run_tool,dfe_top,route_parasitics,env STAGE=route $(openroad_command) flow/dfe_tile/extract.tcl)
+
+build/dfe_top/eco.odb: build/dfe_top/route.spef
+
 # The final stage takes the routed database, or the ECO's with TOP_FINAL_STAGE=eco.
 TOP_FINAL_STAGE ?= route
 
