@@ -304,8 +304,10 @@ them are estimates.
      - 16, each through one tile chain
      -
 
-Synthesis gives 33,840 cells, of which about 2,900 are tie cells, one for each constant bit (the
-spare data bits and the write masks of the banks).
+Synthesis gives 33,840 cells, of which 2,944 are tie cells, one for each constant bit (the spare
+data bits and the write masks of the banks). Once the banks are placed, one tie cell serves each run
+of up to eight tied pins of the same level within 5 um along a bank's pin edge, which leaves 384 tie
+cells, each on a stub under 1 um long.
 
 The worst paths after repair run from the address register of the register block through the read
 select to the ``reg_rdata`` port registers. A global-route estimate on an earlier placement of the same

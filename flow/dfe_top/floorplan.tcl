@@ -171,6 +171,57 @@ foreach inst [concat [instances_of dfe_tile] $input_banks $output_banks] {
   }
 }
 
+# bank ties
+# Synthesis ties each spare data bit and write mask of a bank on its own, 2,944 cells in all. A tie cell now
+# serves each run of up to eight such pins of one level within 5 um along the bank's pin edge, so that its net
+# stays a short stub.
+proc share_macro_ties {masters group span} {
+  set removed 0
+  foreach master $masters {
+    foreach inst [instances_of $master] {
+      set pins {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isInputSignal]} {
+          continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
+          continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        lappend pins [list [[[$driver getInst] getMaster] getName] $y $x $iterm]
+      }
+      set pins [lsort -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $pins]]]
+      set level ""
+      foreach pin $pins {
+        lassign $pin tie y x iterm
+        if {$tie ne $level || $count == $group || abs($y - $first_y) > $span} {
+          set level $tie
+          set count 1
+          set first_y $y
+          set shared [$iterm getNet]
+          continue
+        }
+        incr count
+        set net [$iterm getNet]
+        set driver [[$net getFirstOutput] getInst]
+        $iterm disconnect
+        $iterm connect $shared
+        if {[llength [$net getITerms]] == 1} {
+          odb::dbInst_destroy $driver
+          odb::dbNet_destroy $net
+          incr removed
+        }
+      }
+    }
+  }
+  return $removed
+}
+
+set span [expr {5 * [$block getDbUnitsPerMicron]}]
+puts "bank tie cells removed: [share_macro_ties {fakeregfile_64x64 fakeregfile_32x46} 8 $span]"
+
 # scan flops
 set swapped [swap_scan_flops scan_en]
 puts "scan flops swapped: $swapped"
