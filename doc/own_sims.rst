@@ -1,16 +1,18 @@
-Reset and scan simulations
-==========================
+Own simulations
+===============
 
-Two simulations of the project's own cover what the sign-off command does not. A four-state simulation of the RTL starts with every register unknown and shows that a reset of the minimum length leaves no control output unknown. A shift simulation of the final netlist passes a pattern through every scan chain, since the sign-off command does not trace chains. Each is run by make, exits non-zero on a miss, and has a self-test that must fail on a broken input. The outputs go to ``build/sims/``.
+Three simulations of the project's own cover what the sign-off command does not. A four-state simulation of the RTL starts with every register unknown and shows that a reset of the minimum length leaves no control output unknown. The gate check runs the testbench with a checker inside every tile that holds each engine's clock gate enable to its window, which no port shows. A shift simulation of the final netlist passes a pattern through every scan chain, since the sign-off command does not trace chains. Each is run by make, exits non-zero on a miss, and has a self-test that must fail on a broken input. The outputs go to ``build/sims/``.
 
-=============================  ==================================================  ==========================================
-target                         runs                                                output
-=============================  ==================================================  ==========================================
-``make fourstate``             ``tb/fourstate/fourstate_sim.sh``, top and tile     ``build/sims/fourstate/BLOCK/run.log``
-``make fourstate-selftest``    the same on RTL with one reset removed, both        ``build/sims/fourstate_selftest/BLOCK/``
-``make scan-sim BLOCK=...``    ``tb/scan/scan_sim.sh`` on the final netlist        ``build/sims/scan/BLOCK/scan.log``
-``make scan-sim-selftest``     the same on a netlist with two chains crossed       ``build/sims/scan_selftest/BLOCK/``
-=============================  ==================================================  ==========================================
+=============================  ====================================================  ==========================================
+target                         runs                                                  output
+=============================  ====================================================  ==========================================
+``make fourstate``             ``tb/fourstate/fourstate_sim.sh``, top and tile       ``build/sims/fourstate/BLOCK/run.log``
+``make fourstate-selftest``    the same on RTL with one reset removed, both          ``build/sims/fourstate_selftest/BLOCK/``
+``make gate-check``            ``tb/gate_check/gate_check.sh``, every bench run      ``build/sims/gate_check/runs/``
+``make gate-check-selftest``   the same on RTL with ``engine_enable`` stuck at 1     ``build/sims/gate_check_selftest/``
+``make scan-sim BLOCK=...``    ``tb/scan/scan_sim.sh`` on the final netlist          ``build/sims/scan/BLOCK/scan.log``
+``make scan-sim-selftest``     the same on a netlist with two chains crossed         ``build/sims/scan_selftest/BLOCK/``
+=============================  ====================================================  ==========================================
 
 The scan targets read ``build/BLOCK/final/BLOCK.v``, and the top also reads the tile's final netlist for its eight instances. ``SCAN_NETLIST`` and ``TILE_NETLIST`` name other netlists. The targets do not build the netlists, and a missing netlist fails the check. Verilator builds with ``SIM_THREADS`` jobs (3).
 
@@ -51,6 +53,17 @@ The tile is also simulated alone, with the RTL files of ``designs/dfe_tile.json`
 The self-test removes the reset of one register in a copy of an RTL file under ``build/sims/fourstate_selftest/`` (``tb/fourstate/drop_reset.py``) and must see the check fail with an unknown output. At the top it is ``busy`` of the register block, and in the tile the LMS counters.
 
 Note that an RTL simulator takes an unknown ``if`` condition as false. A register whose unknown value reaches only such conditions is therefore not seen. With its reset removed, the tile's ``running`` passes the check, because ``if (running)`` leaves ``position`` at its reset value and the first ``in_start`` sets ``running``. The gate-level runs of the sign-off command from random start states cover such registers.
+
+Engine clock gate check
+-----------------------
+
+The registers behind an engine's clock gate load only under their own conditions, so a gate that opens too often changes no port and the mutation check cannot see it. The module ``dfe_gate_check`` (tb/dfe_gate_check.sv) is bound into every ``dfe_tile`` and compares the enable of each engine's gate at every falling edge with the window of Engine, section Clock gates. Its rule, and the clocks of a reset, are given in Verification, section Known gaps. Because the checker reaches inside the design, it cannot be one of the sign-off bench's files.
+
+``tb/gate_check/gate_check.sh`` builds ``dfe_tb`` with Verilator (``--binary --timing``) from the RTL and bench files of design.json, the bank models, the kit's model of ``ICGx1_ASAP7_75t_R`` and the checker. It then runs every entry of the bench's plusargs with the clock period of design.json appended, as sign-off does. A run passes when the last line that the bench prints is ``BENCH PASS`` and no line holds ``%Error``, a failed assertion or ``BENCH FAIL``. Verilator's own closing lines, which start with ``-``, are not read. A run that exits with an error or takes longer than 300 s fails. The script prints one line for each run and a verdict, ``GATE CHECK PASS`` or ``GATE CHECK FAIL``. It exits with 1 when a run fails, and with 2 when the check cannot run (a missing tool or file, or a bench that does not build). The C++ is compiled at ``-O0``, because at ``-O1`` the build took 381 s instead of 138 s and the runs gained only 49 s.
+
+All 12 runs pass on the RTL. With 3 jobs on a shared machine the build took 171 s and the runs 116 s together.
+
+The self-test copies rtl/ to ``build/sims/gate_check_selftest/rtl/`` and sets ``engine_enable`` to 1 in the copy of ``dfe_tile.sv``, and it fails when that assignment is not found. The check must then fail every run with the checker's own message. A run that fails for another reason, or a bench that does not build, fails the self-test. In the last self-test all 12 runs failed on the checker's message from ``u_tile_0`` (enables 1111 where 0000 was expected), and the build took 164 s.
 
 Scan shift simulation
 ---------------------

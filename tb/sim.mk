@@ -1,4 +1,5 @@
-# simulations of the RTL from an unknown state, and scan shift through the final netlists
+# simulations of the RTL from an unknown state and with the engine gate check, and scan shift
+# through the final netlists
 SIM_DIR := build/sims
 SIM_THREADS ?= 3
 SCAN_NETLIST ?= build/$(BLOCK)/final/$(BLOCK).v
@@ -6,7 +7,7 @@ TILE_NETLIST ?= build/dfe_tile/final/dfe_tile.v
 scan_netlists = $(SCAN_NETLIST) $(if $(filter dfe_top,$(BLOCK)),$(TILE_NETLIST))
 sim_environment = env PYTHON_EXE=$(PYTHON_EXE) SIM_THREADS=$(SIM_THREADS)
 
-.PHONY: fourstate fourstate-selftest scan-sim scan-sim-selftest
+.PHONY: fourstate fourstate-selftest gate-check gate-check-selftest scan-sim scan-sim-selftest
 
 # no control output unknown after reset, on the top and on the tile alone
 fourstate:
@@ -17,6 +18,14 @@ fourstate:
 fourstate-selftest:
 	$(sim_environment) tb/fourstate/fourstate_selftest.sh dfe_top $(SIM_DIR)/fourstate_selftest/dfe_top
 	$(sim_environment) tb/fourstate/fourstate_selftest.sh dfe_tile $(SIM_DIR)/fourstate_selftest/dfe_tile
+
+# every engine's clock gate enable against its window, in every run of the bench
+gate-check:
+	$(sim_environment) tb/gate_check/gate_check.sh rtl $(SIM_DIR)/gate_check
+
+# the check must fail in every run on RTL with the engines' gate enable stuck at 1
+gate-check-selftest:
+	$(sim_environment) tb/gate_check/gate_check_selftest.sh $(SIM_DIR)/gate_check_selftest
 
 # every chain of the final netlist shifts a pattern through in exactly its traced length
 scan-sim:

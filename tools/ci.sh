@@ -31,6 +31,12 @@ step signoff-tile-function signoff run signoff/dfe_tile.toml --only lock,design,
     step fourstate-selftest make fourstate-selftest
 } &
 
+# the engines' clock gate enables in every run of the bench, and the check's own failure with the enable stuck at 1
+{
+  step gate-check make gate-check &&
+    step gate-check-selftest make gate-check-selftest
+} &
+
 # the tile through global placement with the floorplan check, then constraints and taps of every level
 {
   step flow-tile make ci-flow THREADS="$threads" &&
@@ -43,7 +49,7 @@ wait
 
 passed=0
 failed=0
-for name in signoff-top-function signoff-tile-function fourstate fourstate-selftest flow-tile early-tile views-tile synth-top early-top; do
+for name in signoff-top-function signoff-tile-function fourstate fourstate-selftest gate-check gate-check-selftest flow-tile early-tile views-tile synth-top early-top; do
   echo "== $name"
   if [ -f "$logs/$name.log" ]; then
     cat "$logs/$name.log"
