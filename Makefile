@@ -1,5 +1,10 @@
 BLOCK ?= dfe_tile
 THREADS ?= 4
+# Each level is built at its own pinned thread count, because the router's result depends on it.
+TILE_THREADS ?= 4
+TOP_THREADS ?= 8
+dfe_tile_threads = $(TILE_THREADS)
+dfe_top_threads = $(TOP_THREADS)
 FLOW_HOME ?= /opt/orfs/flow
 YOSYS ?= yosys
 OPENROAD ?= openroad
@@ -35,6 +40,7 @@ define run_tool
 endef
 
 openroad_command = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
+block_openroad = $(OPENROAD) -no_init -no_splash -threads $($(1)_threads) -exit
 
 # $(call synth_stage,block): netlist from the RTL named in the block's setup file
 define synth_stage
@@ -53,10 +59,10 @@ endef
 # $(call openroad_stage,block,stage,previous database or netlist)
 define openroad_stage
 build/$(1)/$(2).hash: $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/$(2).tcl $(wildcard constraints/$(1).*.sdc) $(3) $$($(1)_$(2)_inputs) FORCE
-	$$(call write_hash,threads $(THREADS))
+	$$(call write_hash,threads $($(1)_threads))
 
 build/$(1)/$(2).odb: build/$(1)/$(2).hash
-	$$(call run_tool,$(1),$(2),$(openroad_command) flow/$(1)/$(2).tcl)
+	$$(call run_tool,$(1),$(2),$(call block_openroad,$(1)) flow/$(1)/$(2).tcl)
 endef
 
 # $(call gds_stage,block): the final DEF streamed to GDS with the cells' own GDS. The block may add
@@ -94,17 +100,17 @@ build/dfe_tile/route_parasitics.hash: $(FLOW_LIB) flow/dfe_tile/extract.tcl buil
 	$(write_hash)
 
 build/dfe_tile/route.spef: build/dfe_tile/route_parasitics.hash
-	$(call run_tool,dfe_tile,route_parasitics,env STAGE=route $(openroad_command) flow/dfe_tile/extract.tcl)
+	$(call run_tool,dfe_tile,route_parasitics,env STAGE=route $(call block_openroad,dfe_tile) flow/dfe_tile/extract.tcl)
 
 build/dfe_tile/eco.odb: build/dfe_tile/route.spef
 
 # fill, the final database, DEF, netlist and SPEF, and the timing with extracted parasitics
 build/dfe_tile/final.hash: $(FLOW_LIB) flow/dfe_tile/setup.tcl flow/dfe_tile/final.tcl $(wildcard constraints/dfe_tile.*.sdc) \
 		build/dfe_tile/eco.odb FORCE
-	$(call write_hash,threads $(THREADS))
+	$(call write_hash,threads $(dfe_tile_threads))
 
 build/dfe_tile/final/dfe_tile.odb: build/dfe_tile/final.hash
-	$(call run_tool,dfe_tile,final,$(openroad_command) flow/dfe_tile/final.tcl)
+	$(call run_tool,dfe_tile,final,$(call block_openroad,dfe_tile) flow/dfe_tile/final.tcl)
 
 $(eval $(call gds_stage,dfe_tile))
 
@@ -117,16 +123,16 @@ tile_views := build/dfe_tile/views/dfe_tile.lef build/dfe_tile/views/dfe_tile_ss
 
 build/dfe_tile/views.hash: $(FLOW_LIB) flow/dfe_tile/setup.tcl flow/dfe_tile/views.tcl constraints/dfe_tile.ports.sdc \
 		constraints/dfe_tile.func.sdc $(tile_view_database) FORCE
-	$(call write_hash,threads $(THREADS) stage $(TILE_VIEW_STAGE))
+	$(call write_hash,threads $(dfe_tile_threads) stage $(TILE_VIEW_STAGE))
 
 build/dfe_tile/views/dfe_tile_ss.lib build/dfe_tile/views/dfe_tile.lef &: build/dfe_tile/views.hash
-	$(call run_tool,dfe_tile,views_ss,env CORNER=SS STAGE=$(TILE_VIEW_STAGE) $(openroad_command) flow/dfe_tile/views.tcl)
+	$(call run_tool,dfe_tile,views_ss,env CORNER=SS STAGE=$(TILE_VIEW_STAGE) $(call block_openroad,dfe_tile) flow/dfe_tile/views.tcl)
 
 build/dfe_tile/views/dfe_tile_ff.lib: build/dfe_tile/views.hash
-	$(call run_tool,dfe_tile,views_ff,env CORNER=FF STAGE=$(TILE_VIEW_STAGE) $(openroad_command) flow/dfe_tile/views.tcl)
+	$(call run_tool,dfe_tile,views_ff,env CORNER=FF STAGE=$(TILE_VIEW_STAGE) $(call block_openroad,dfe_tile) flow/dfe_tile/views.tcl)
 
 build/dfe_tile/views/dfe_tile_tt.lib: build/dfe_tile/views.hash
-	$(call run_tool,dfe_tile,views_tt,env CORNER=TT STAGE=$(TILE_VIEW_STAGE) $(openroad_command) flow/dfe_tile/views.tcl)
+	$(call run_tool,dfe_tile,views_tt,env CORNER=TT STAGE=$(TILE_VIEW_STAGE) $(call block_openroad,dfe_tile) flow/dfe_tile/views.tcl)
 
 build/dfe_tile/views/dfe_tile.v build/dfe_tile/views/dfe_tile.spef: build/dfe_tile/views/%: build/dfe_tile/final/dfe_tile.odb
 	@mkdir -p $(@D)

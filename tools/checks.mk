@@ -113,17 +113,12 @@ signoff_level = $(SIGNOFF) run signoff/$(1).toml --out build/signoff/$(1) -j $(T
 signoff_steps := build-tile build-views build-top signoff-dfe_tile signoff-dfe_top $(flat_steps) $(level_steps) $(vt_steps) \
 	selftest-flat selftest-level selftest-vt scan-sim-dfe_tile scan-sim-dfe_top fourstate gate-check
 
-# Each level is built at its own pinned thread count, because the router's result depends on it. The top's build
-# must not rebuild the tile's views and GDS at the top's count.
-TILE_THREADS ?= 4
-TOP_THREADS ?= 8
 
 signoff:
 	@rm -rf $(verdict_dir)
-	$(call own_step,build-tile,$(MAKE) --no-print-directory final BLOCK=dfe_tile THREADS=$(TILE_THREADS))
-	$(call own_step,build-views,$(after_builds) $(MAKE) --no-print-directory views BLOCK=dfe_tile THREADS=$(TILE_THREADS))
-	$(call own_step,build-top,$(after_builds) $(MAKE) --no-print-directory -o build/dfe_tile/views.hash \
-		-o build/dfe_tile/final/dfe_tile.gds final BLOCK=dfe_top THREADS=$(TOP_THREADS))
+	$(call own_step,build-tile,$(MAKE) --no-print-directory final BLOCK=dfe_tile)
+	$(call own_step,build-views,$(after_builds) $(MAKE) --no-print-directory views BLOCK=dfe_tile)
+	$(call own_step,build-top,$(after_builds) $(MAKE) --no-print-directory final BLOCK=dfe_top)
 	$(call own_step,signoff-dfe_tile,$(call signoff_level,dfe_tile))
 	$(call own_step,signoff-dfe_top,$(call signoff_level,dfe_top))
 	@$(MAKE) --no-print-directory -j1 $(flat_steps) $(level_steps) $(vt_steps) || true

@@ -33,7 +33,7 @@ build/dfe_top/route_parasitics.hash: $(FLOW_LIB) flow/dfe_tile/extract.tcl build
 	$(write_hash)
 
 build/dfe_top/route.spef: build/dfe_top/route_parasitics.hash
-	$(call run_tool,dfe_top,route_parasitics,env STAGE=route $(openroad_command) flow/dfe_tile/extract.tcl)
+	$(call run_tool,dfe_top,route_parasitics,env STAGE=route $(call block_openroad,dfe_top) flow/dfe_tile/extract.tcl)
 
 build/dfe_top/eco.odb: build/dfe_top/route.spef
 
@@ -43,10 +43,10 @@ TOP_FINAL_STAGE ?= route
 build/dfe_top/final.hash: $(FLOW_LIB) flow/dfe_top/setup.tcl flow/dfe_top/backend.tcl flow/dfe_top/final.tcl flow/dfe_top/views.tcl \
 		flow/dfe_top/clock_taps.tcl $(wildcard constraints/dfe_top.*.sdc) $(dfe_top_tile_ss) $(dfe_top_tile_ff) \
 		build/dfe_top/$(TOP_FINAL_STAGE).odb FORCE
-	$(call write_hash,threads $(THREADS) stage $(TOP_FINAL_STAGE))
+	$(call write_hash,threads $(dfe_top_threads) stage $(TOP_FINAL_STAGE))
 
 build/dfe_top/final/dfe_top.odb: build/dfe_top/final.hash
-	$(call run_tool,dfe_top,final,env FINAL_STAGE=$(TOP_FINAL_STAGE) $(openroad_command) flow/dfe_top/final.tcl)
+	$(call run_tool,dfe_top,final,env FINAL_STAGE=$(TOP_FINAL_STAGE) $(call block_openroad,dfe_top) flow/dfe_top/final.tcl)
 
 # the tile's GDS and abstract, and the banks' abstracts, whose GDS is an empty stub. KLayout looks for a relative
 # LEF path from the DEF's folder and places a tile of unknown size wrongly, so the tile's LEF goes by its whole path.
@@ -59,4 +59,4 @@ $(eval $(call gds_stage,dfe_top))
 # overflow estimate from global routing of the placed top, before the clock tree
 .PHONY: congestion-top
 congestion-top: build/dfe_top/place.odb
-	$(call run_tool,dfe_top,congestion,$(openroad_command) flow/dfe_top/congestion.tcl)
+	$(call run_tool,dfe_top,congestion,$(call block_openroad,dfe_top) flow/dfe_top/congestion.tcl)
