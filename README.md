@@ -4,13 +4,13 @@ Tutuila-DFE is a four-lane crosstalk-cancelling PAM4 decision-feedback equalizer
 
 The RTL is frozen (see doc/specification.rst, section RTL freeze). The tile outline is 90.288 x 90.18 um and the die outline 461.7 x 307.8 um with a north-east notch of 138.51 x 107.73 um.
 
-![dfe_top routed, run P6](runs/dfe_top_routed.png)
+![dfe_top routed, run P10](runs/dfe_top_routed.png)
 
-The picture shows the routed top of run P6: the input banks in the north band, the two rows of tiles with the channel between them, and the output banks in the east field below the notch.
+The picture shows the routed top of run P10: the input banks in the north band, the two rows of tiles with the channel between them, and the output banks in the east field below the notch.
 
 ## Targets and results
 
-Figures come from the runs named in runs/index.rst: the tile's from run T8 and its sign-off run, the top's from run P6 and its sign-off run (the tile's ends in SIGNOFF PASS, the top's in SIGNOFF FAIL). Both layouts were built from the frozen RTL, whose last change (commit 73e983d) touched only simulation checks and left the netlists as they were, and both sign-off runs read the RTL of that commit. The tile of T8 was built by the flow of commit 8503a6f, and the top of P6 by the top flow of commit a31fdaa, before the clock-tap fix of commit e35c8c2.
+Figures come from the runs named in runs/index.rst: the tile's from run T8 and its sign-off runs, the top's from run P10 and its sign-off run (the tile's end in SIGNOFF PASS, the top's in @TOPVERDICT@). Both layouts were built from the frozen RTL, whose last change (commit 73e983d) touched only simulation checks and left the netlists as they were. The tile of T8 was built by the flow of commit 8503a6f, and built again from the same flow files for P10 with the same figures. The top of P10 was built by the flow of commit afc6964.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -55,11 +55,11 @@ Open, with every miss of the last sign-off runs in signoff/pending:
 
 ## Using the repository
 
-The test command is `make ci` (what `.ci/run` calls). It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the four-state simulations and their self-test, the tile through global placement with the floorplan check and its self-test, the tile's views from placement, the top's synthesis, and `signoff run --early` on both levels.
+The test command is `make ci` (what `.ci/run` calls). It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the four-state simulations and their self-test, the engine clock gate check and its self-test, the tile through global placement with the floorplan check and its self-test, the tile's views from placement, the top's synthesis, and `signoff run --early` on both levels.
 
-`make signoff` builds every level from a clean checkout to GDS, runs `signoff run` at both levels, and then the project's own checks: flat timing across the hierarchy in OpenSTA, utilization, clock latency and skew of each level, the Vt mix of each partition, the scan shift simulation of every chain, and the four-state simulation after reset (doc/own_checks.rst, doc/own_sims.rst). It fails when any step fails, and only SIGNOFF PASS counts as a pass of the sign-off steps. The SDC sets no clock-path slew limit, so the clock-path slew script that the statement of work asks for where it does is not written, and signoff's own clock slew limit applies.
+`make signoff` builds every level from a clean checkout to GDS, runs `signoff run` at both levels, and then the project's own checks: flat timing across the hierarchy in OpenSTA, utilization, clock latency and skew of each level, the Vt mix of each partition, the scan shift simulation of every chain, the four-state simulation after reset and the engine clock gate check (doc/own_checks.rst, doc/own_sims.rst). It fails when any step fails, and only SIGNOFF PASS counts as a pass of the sign-off steps. The SDC sets no clock-path slew limit, so the clock-path slew script that the statement of work asks for where it does is not written, and signoff's own clock slew limit applies.
 
-Other targets: `make synth|floorplan|global_place|place|clock|global_route|route|eco|final BLOCK=dfe_tile|dfe_top`, `make views BLOCK=dfe_tile`, `make picture|routed-picture BLOCK=...`, `make check-floorplan BLOCK=... STAGE=...`, `make own-checks`, `make own-checks-selftest`, `make fourstate`, `make scan-sim BLOCK=...`. Results land under build/, which may be a link to a cache folder. See doc/flow.rst and doc/flow_top.rst.
+Other targets: `make synth|floorplan|global_place|place|clock|global_route|route|eco|final BLOCK=dfe_tile|dfe_top`, where the tile runs at `TILE_THREADS` (4) and the top at `TOP_THREADS` (8), the counts that the runs were made with, because the router's result depends on them; `make views BLOCK=dfe_tile`, `make picture|routed-picture BLOCK=...`, `make check-floorplan BLOCK=... STAGE=...`, `make own-checks`, `make own-checks-selftest`, `make fourstate`, `make gate-check`, `make scan-sim BLOCK=...`. Results land under build/, which may be a link to a cache folder. See doc/flow.rst and doc/flow_top.rst.
 
 Tools needed: the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), Yosys with read_slang, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout with its Python module, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 
