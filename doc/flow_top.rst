@@ -30,6 +30,23 @@ clock wires with the M5 values (``set_wire_rc -clock -layer M5``).
 
 Before the tree is built, the ``rclk`` and ``wclk`` pins of the 64 banks and the ``clk`` pins of the
 eight tiles are taken off the clock net, so that the builder sees only the top's flops and clock gates.
+
+The builder balances a gated branch against the free ones only as a whole, and nine of the top's 50
+clock gates drive 233 to 883 registers spread over the macro fields. Left as they are, the top's flops
+were clocked over about 190 ps at SS. Each clock gate with more than 32 registers is therefore cloned
+before the tree is built. Its registers are split into groups of at most 32 by halving each group at
+the median across its longer side, and each clone takes the gate's clock, enable and test enable and
+stands at its group's centre. The clones are legalized, and the enable nets, which now reach more
+gates, are repaired with the scan ports released from case analysis so that the scan enable's tree
+reaches every test enable.
+
+Once the tree is built, every leaf of it (the buffer, inverter or clock gate that drives register clock
+pins) is delayed by a chain of ``BUFx2_ASAP7_75t_L`` in front of its clock input until the mean arrival
+at its registers lies within 6 ps of the arrival that 98% of the leaves reach at SS. The target is set
+in the first of three rounds, and each round measures again, so that a chain that fell short grows.
+A leaf that also drives cells of the tree would delay the leaves below it, so its registers move to a
+copy of the leaf beside it, and the copy takes the chain. ``reports/clock_taps.txt`` gives a line for
+each round.
 Each tile and each bank then gets a clock buffer of its own (``BUFx6f_ASAP7_75t_L``) beside its clock
 pin, and the buffer's input is joined to the output of a tree buffer nearby whose arrival gives the
 wanted arrival at the pin. Only the ungated part of the tree is tapped, that is the nets that ``clk``
@@ -69,34 +86,39 @@ detailed routing all the same and must report nothing.
 Results
 -------
 
-The run below used the routed tile's development views, so every figure is an estimate. Timing is at
-SS (setup) and FF (hold) in mode ``func``, with wires estimated from placement at the clock stage, from
-global routes at the global-route stage and extracted by OpenRCX in the final stage.
+Run P10 was built with the views of the tile of run T8 at 8 threads. Timing is at SS (setup) and FF
+(hold) in mode ``func``, with wires estimated from placement at the clock stage, from global routes at
+the global-route stage and extracted by OpenRCX in the final stage.
 
 ==================  ================  ================  ==========  ==========  ========
 stage               setup SS (ps)     hold FF (ps)      overflow    markers     cells
 ==================  ================  ================  ==========  ==========  ========
-clock               +4.5, TNS 0       -1.0, TNS -1.3                          46,756
-global route        +10.8, TNS 0      +1.4, TNS 0       0                     47,934
-detailed route                                                      5         47,934
-final (extracted)   -91.0, TNS -367   -13.8, TNS -1294                        47,934
+placement           +6.1, TNS 0                                                 35,406
+clock               +10.1, TNS 0      +6.6, TNS 0                               46,922
+global route        +2.4, TNS 0       +5.7, TNS 0       0                       47,953
+detailed route                                                      0           47,953
+final (extracted)   -115.6, TNS -410  -25.6, TNS -372                           47,953
 ==================  ================  ================  ==========  ==========  ========
 
 ==========================  =======================  =======================
-clock arrival               SS                       FF
+clock arrival, clock stage  SS                       FF
 ==========================  =======================  =======================
-mean of the top's flops     543.4 ps                 348.8 ps
-spread of the top's flops   430.1 to 632.4 ps        269.0 to 402.6 ps
-port registers (863)        -69.8 to +48.6 ps        -53.2 to +45.3 ps
-tile pins, against mean     -65.9 to +2.9 ps         -53.2 to +14.1 ps
-less the view's insertion
-bank clock pins (128)       -126.2 to +36.4 ps       -93.3 to +21.2 ps
+mean of the top's flops     553.2 ps                 345.2 ps
+spread of the top's flops   496.8 to 620.2 ps        307.2 to 405.8 ps
+port registers (863)        -17.0 to +56.3 ps        -4.0 to +51.5 ps
+tile pins, from target      -12.9 to +78.4 ps
+bank pins, from target                               -47.8 to +33.7 ps
 ==========================  =======================  =======================
 
-Detailed routing left five end-of-line markers on M4 at the pin edge of input bank 6, between its
-unread read-data pins and two write-data wires, so the route stage failed and the final stage and the
-GDS were made from ``build/dfe_top/route_failed.odb``. The setup misses after extraction are the
-``reg_rdata`` port registers and the LMS count registers of the register block, and the hold misses
-are write-mask inputs of output banks 18 and 24. The hold buffers of the clock stage (8,340) take the
-top well above the 36,000 cells planned for its own logic, because the tree's spread is far wider
-than the 30 ps that the port registers need.
+The leaves' means lie within 34 ps of each other, but the flops of one leaf are up to 50 um apart,
+so the flops still spread over 123 ps at SS and the port registers reach 56 ps after the mean, over
+the 47 ps that the specification allows. The clock stage inserts 8,540 hold buffers, most of them on
+scan inputs between neighbouring flops of a chain and on the feeder's port registers behind
+``in_data``, whose minimum input delay is 0. The top's own logic therefore stays well above the
+36,000 cells planned for it.
+
+Setup after extraction misses by 115.6 ps on the ``reg_rdata`` port registers, whose read select
+starts at the register block's count registers. Those hang on one leaf net about 95 um across, with a
+clock slew of 156 ps, and are clocked 83 ps after the port register. The hold misses are read
+addresses of output banks whose clock pins come out only about 17 ps ahead of the flops' mean at FF.
+The ECO stage is meant to repair both on the routed database, and has not yet run on the top.

@@ -90,19 +90,19 @@ The swap is made by ``tools/vt_mix_selftest.tcl``, which then runs the Vt check 
 Results
 -------
 
-The checks were run on the top of run P6 with the tile of run T7 in all eight instances (the tile's level report and Vt mix read that tile too). The top of P6 was laid out on views of the tile from before the tile's ECO.
+The checks were run on the top of run P10 with the tile of run T8 in all eight instances (the tile's level report and Vt mix read that tile too).
 
 ==============================  ===============================  ===============================
-check                           dfe_tile (T7)                    dfe_top (P6), flat
+check                           dfe_tile (T8)                    dfe_top (P10), flat
 ==============================  ===============================  ===============================
-flat, ``func``, setup at SS                                      -91.0 ps, 19 endpoints (fails)
-flat, ``func``, hold at FF                                       -22.1 ps, 195 endpoints (fails)
-flat, ``shift``, setup at SS                                     +4,830.2 ps
-flat, ``shift``, hold at FF                                      -58.2 ps, 203 endpoints (fails)
-utilization                     64.6% of the core                10.6% of the core outside macros
-clock latency at SS             214.4 to 236.7 ps, skew 22.3     430.1 to 632.4 ps, skew 202.3
-clock latency at FF             122.9 to 138.4 ps, skew 15.5     269.0 to 402.6 ps, skew 133.6
-Vt mix (cells)                  LVT 91.9%, SLVT 2.6%, RVT 5.6%   LVT 77.3%, SLVT 0.3%, RVT 22.4%
+flat, ``func``, setup at SS                                      -115.6 ps, 20 endpoints (fails)
+flat, ``func``, hold at FF                                       -25.6 ps, 38 endpoints (fails)
+flat, ``shift``, setup at SS                                     +4,735.0 ps
+flat, ``shift``, hold at FF                                      -46.2 ps, 55 endpoints (fails)
+utilization                     64.0% of the core                10.9% of the core outside macros
+clock latency at SS             209.5 to 229.6 ps, skew 20.1     442.7 to 572.1 ps, skew 129.4
+clock latency at FF             121.0 to 136.7 ps, skew 15.7     271.2 to 369.0 ps, skew 97.8
+Vt mix (cells)                  LVT 92.4%, SLVT 2.3%, RVT 5.3%   LVT 76.7%, SLVT 0.3%, RVT 22.9%
 ==============================  ===============================  ===============================
 
-The worst setup path across a tile boundary runs from the top's ``tile_set[160]_reg`` into ``u_tile_0/active_set/active[160]_reg`` (-89.3 ps), because the top's clock reaches the tiles' pins up to 70 ps before their target. The level report and the Vt check passed at both levels. The utilization of the top counts its own cells against the core less the tiles and banks.
+The worst setup path across a tile boundary runs from the top's ``tile_set[160]_reg`` into ``u_tile_4/active_set/active[160]_reg`` (-68.0 ps), and paths across the tile boundary hold by at least 7.9 ps at FF. The level report and the Vt check passed at both levels. The utilization of the top counts its own cells against the core less the tiles and banks.

@@ -92,7 +92,7 @@ The testbench starts from a random state, holds ``scan_en`` at 1 and runs the cl
 
 All 3,451 scan flops of the tile are on the two chains. The build took 123 s and the run 2 s.
 
-The figures below come from the final netlist of the top of run P6, with the tile's final netlist in the eight instances. Each top chain holds 376 or 377 of the top's 6,031 scan flops ahead of one tile chain. A netlist written from the placed database gave the same chains.
+The figures below come from the final netlist of the top of run P10, with the tile's final netlist in the eight instances. Each top chain holds 376 or 377 of the top's 6,031 scan flops ahead of one tile chain. A netlist written from the placed database gave the same chains.
 
 .. list-table:: Chains of the top, final netlist
    :header-rows: 1

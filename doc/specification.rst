@@ -243,11 +243,11 @@ The plan sized the block from estimates, and the runs replace them. The figures 
      - 42,000
    * - cells of the top's own logic
      - about 30,000
-     - 34,884 placed (run P3), 47,934 routed with 9,454 hold buffers (run P6)
+     - 35,406 placed, 47,953 routed with 9,472 hold buffers (run P10)
      - 36,000
    * - cells of the block
      - about 198,000
-     - about 358,000 routed (runs T8 and P6)
+     - 358,433 routed (runs T8 and P10)
      -
    * - tile outline at 60% utilization
      - about 71 x 71 um

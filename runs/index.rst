@@ -167,6 +167,36 @@ Every run that decided something is listed here, failed ones too. Timing is at t
      - not run
      - not run
      - 49,324 cells
+   * - P8
+     - dfe_top
+     - uncommitted
+     - detailed placement, clock trials
+     - +7.4
+     - 0
+     - not run
+     - not run
+     - not run
+     - 33,840 cells at the floorplan
+   * - P9
+     - dfe_top
+     - uncommitted
+     - clock tree, stopped
+     - +1.5
+     - not run
+     - not decided
+     - not run
+     - not run
+     - 35,286 cells placed
+   * - P10
+     - dfe_top
+     - afc6964
+     - final, GDS, sign-off
+     - -115.6
+     - -409.5
+     - -25.6
+     - 0
+     - 0 judged (292 windows)
+     - 47,953 cells
 
 Records
 -------
@@ -283,9 +313,6 @@ P6, the top routed
 
    Sign-off's equivalence check of run P6 found 46 bank clock pins that differ from the synthesized netlist. Twenty-three banks were hung on taps behind clock gates of the rotators and the output aligner, for example ``u_feeder.bank[7].ram.macro/rclk`` behind an ``ICGx1_ASAP7_75t_R``, so those banks lose clock edges whenever the gate is closed. The final netlist of P6 fails the workload run for this reason, and its layout is not a functional design.
 
-.. image:: dfe_top_routed.png
-   :width: 600
-
 P7, clock taps on the ungated tree (trial of the clock stage)
    The clock stage now chooses a tap only on the output of a buffer that ``clk`` reaches through buffers and inverters alone, and it stops when any tile or bank clock pin has a clock gate in its fan-in. On P4's clock database the check reports ``136 checked, 46 not on the ungated tree``. A trial of the clock stage on P4's placement (tile views as in P2 to P6) passed it with 0 of 136, but the input-bank field lies about 25 um from the nearest ungated buffer, because every flop there sits behind a rotator's gate.
 
@@ -301,6 +328,64 @@ P7, clock taps on the ungated tree (trial of the clock stage)
    ===============================  ================  ================
 
    The banks need a branch of the tree of their own. The trial was not routed.
+
+P8, the top placed around the tile of run T8, and trials of its clock tree
+   The top was built again from synthesis to detailed placement with the views of run T8, pins of one minimum width and the tile's handling of tie cells (the changes of commits 9ec8f81, before they were committed). It placed at WNS +7.4 ps with 33,840 cells at the floorplan, of which 2,944 were tie cells. Trials of the clock stage on that placement, none of them routed, decided the tree:
+
+   ==========================================  ===============================  =====================
+   trial                                       flops at SS (ps)                 port registers at SS
+   ==========================================  ===============================  =====================
+   stock tree, as P4                           455 to 643                       not within 47 ps
+   trees of the tap nets only (``-clk_nets``)  wider than stock                 not within 47 ps
+   gates cloned, leaves delayed (trial G)      leaves 578 to 642                -31.9 to +16.9 ps
+   ==========================================  ===============================  =====================
+
+   In trial G the port registers lay -15.3 to +13.6 ps from the mean at FF as well, and the tiles were hung within 29 ps of their targets. The builder balances a gated branch only as a whole, so the spread came from the nine clock gates that drive 233 to 883 registers each. These are now cloned into groups of at most 32 registers, and every leaf of the built tree is delayed to the 98th percentile of the leaves' arrivals (see the top-level back end, section Clock tree).
+
+P9, dry run of the top with the tile's placement views
+   While the tile of run T8 was built again, the top ran from synthesis to its clock stage with views written from the tile's placement. With one tie cell for each run of up to eight tied bank pins, the floorplan held 31,280 cells (384 tie cells), and placement ended at WNS +3.4 ps with 35,286 cells. In the clock stage the leaves' balance delayed 542 of 562 leaves with 2,303 buffers and left them at 589.9 to 624.5 ps at SS, and the port registers lay -40.7 to +34.1 ps from the flops' mean at SS and -17.4 to +26.2 ps at FF. The clock gates' clones of the write rotator missed setup on their enables by up to 307.5 ps before repair, and setup repair took that to +1.5 ps. The placement views carry no built clock tree (an insertion delay of 2,010 ps at SS), so the tiles could not be hung at their target and were clocked about 1,550 ps early. Hold repair then met 3,604 endpoints that miss by up to 338 ps, mostly from the tiles' outputs, and stopped with ``RSZ-0060`` after 11,656 buffers. The run decided nothing about hold and was not taken further.
+
+P10, the top routed around the tile of run T8
+   The tile was built again from its sources at 4 threads and came out as run T8 (38,810 cells, setup +15.1 ps, hold +12.3 ps), and the top was built from synthesis at 8 threads with its views, the shared bank ties, the cloned clock gates and the leaves' balance. The floorplan held 31,280 cells and placement ended at WNS +6.1 ps with 35,406. The clock stage cloned 167 gates and delayed 535 of 565 leaves with 1,745 buffers to a target of 535.1 ps at SS.
+
+   ==================================  ======================  ======================
+   clock arrival, clock stage          SS                      FF
+   ==================================  ======================  ======================
+   mean of the top's flops             553.2 ps                345.2 ps
+   spread of the top's flops           496.8 to 620.2 ps       307.2 to 405.8 ps
+   port registers (863), from mean     -17.0 to +56.3 ps       -4.0 to +51.5 ps
+   tile pins, from target              -12.9 to +78.4 ps
+   bank clock pins, from target                                -47.8 to +33.7 ps
+   ==================================  ======================  ======================
+
+   The leaves' means lay within 34 ps of each other, but the flops still spread over 123 ps at SS, because the registers of one leaf are up to 50 um apart and the builder's leaf nets are slow. The port registers lie late of the mean, and seven of the eight tiles were hung within 13 ps of their target while ``u_tile_5`` found no tap closer than 78.4 ps. Hold repair in the clock stage took 8,540 buffers. In one endpoint in four of them, 60% were scan inputs of a neighbouring flop in the chain and 29% were the feeder's port registers behind ``in_data``, whose minimum input delay of 0 meets a register clocked up to 56 ps after the mean. Hold buffers did not fall (8,540 against 8,340 in P4) and the 1,745 delay buffers came on top, so the top kept about the cell count of P6.
+
+   ===========================  ===================  ===================
+   figure                       clock stage          global route
+   ===========================  ===================  ===================
+   setup SS WNS / TNS (ps)      +10.1 / 0            +2.4 / 0
+   hold FF WNS / TNS (ps)       +6.6 / 0             +5.7 / 0
+   cells                        46,922               47,953
+   overflow                                          0
+   ===========================  ===================  ===================
+
+   An estimate of the clock-pin slew at TT on the clock stage's database (placement parasitics) found 28 register clock pins over the specification's 60 ps, the worst ``tile_lms_clear[6]_reg`` at 129.1 ps and the count registers of the register block at about 109 ps.
+
+   Detailed routing on M2 to M7 took 88 minutes on 8 threads and ended with no violation and no unrouted net after 23 passes (27,724 violations after the first, 12 after the sixth, then 2 for fourteen passes). The final stage extracted the routed database with OpenRCX.
+
+   ========================  ===================  ====================
+   figure                    global route         final (OpenRCX)
+   ========================  ===================  ====================
+   setup SS WNS / TNS (ps)   +2.4 / 0             -115.6 / -409.5
+   hold FF WNS / TNS (ps)    +5.7 / 0             -25.6 / -371.5
+   flops' clock at SS (ps)   494.3 to 607.3       442.7 to 572.1
+   port registers from mean  not reported         -22.0 to +48.0 (SS)
+   ========================  ===================  ====================
+
+   The worst setup path again ends at a ``reg_rdata`` port register, from ``u_reg_block.count_value[3]_reg``, whose clock arrives 83 ps after the capture register's with a slew of 156.5 ps. The count registers of the register block hang on one leaf net that spans about 95 um, and their read select drives wires across the east field (an ``OA22x2`` of 227 ps behind a slew of 142 ps). The worst hold misses are read addresses of output banks 16 and 24, whose clock pins arrive only about 17 ps before the flops' mean at FF after extraction instead of 35 ps, against the banks' hold of 50 ps. The top's ECO, which repairs the routed database against its own extraction and routes it again, was not run for time.
+
+.. image:: dfe_top_routed.png
+   :width: 600
 
 Sign-off runs
 -------------
@@ -320,6 +405,14 @@ S1, ``signoff run signoff/dfe_tile.toml`` on run T8
       SIGNOFF PASS dfe_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
 
    The deck ran on 36 of the tile's 100 windows, and in the rtl check 64 of 11,189 compare points (pre-sum registers of the engines) rest on 20,000 random cycles rather than a proof, with scan_en at 0 and the scan outputs not compared.
+
+S3, ``signoff run signoff/dfe_tile.toml`` on run T8 built again
+   The tile was built again from its sources for run P10 with the same figures as T8, and signed off again on 6 threads in 35 minutes, so that the top's levels check finds a passing run of the tile on the GDS that the top holds. It ended in SIGNOFF PASS with 27 checks passed, record among them, whose 16 figures equal those of S1 in runs/signoff.csv.
+
+   ::
+
+      PASS  record       16 of 16 items passed, 0 s
+      SIGNOFF PASS dfe_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
 
 S2, ``signoff run signoff/dfe_top.toml`` on run P6
    The run read the tile's views and GDS of run T7 (``-D tile_views`` and ``-D tile_gds`` on a saved copy) and took about an hour on 8 threads. It ended in SIGNOFF FAIL with 16 checks passed (lock, size, design, bench, coverage, mutants, placement, lvs, grid, parasitics, corners, crossings, exceptions, constrained, sdc, goals), and antenna, frozen, rebuilt and faults not applicable. Its own lines for the failed checks:
@@ -363,7 +456,32 @@ S2, ``signoff run signoff/dfe_top.toml`` on run P6
       1.4072 ^ _27551_/Y (AND4x2_ASAP7_75t_SL)
       1.5131 v reg_rdata[5]_reg/D (SDFHx1_ASAP7_75t_L)
 
-Own checks
-   Flat timing of the top of run P6 with the tile of run T7 in all eight instances (``make own-checks``): setup -91.0 ps at SS in mode func (19 endpoints), hold -22.1 ps at FF (195 endpoints), hold -58.2 ps at FF in mode shift (203 endpoints), and setup met in mode shift. The level report passed at both levels (tile skew 22.3 ps at SS, top 202.3 ps), and the Vt check passed in both partitions. The scan shift simulation passed on the final netlists of the tile (two chains of 1,725 and 1,726 flops) and of the top (16 chains of 2,101 to 2,103 flops), and the four-state simulations passed on the RTL of both levels.
+S4, ``signoff run signoff/dfe_top.toml --record`` on run P10
+   The run read the tile's views and GDS of run T8 and took 105 minutes on 12 threads. It ended in SIGNOFF FAIL with 17 checks passed (lock, size, design, structure, crossings, bench, coverage, placement, mutants, grid, lvs, parasitics, exceptions, constrained, sdc, corners, goals), failed gatesim, macros, routing, power, ir, drc, electrical and levels, open equiv, rtl, slack and clocks, and frozen, antenna, rebuilt, faults and record not applicable (record wrote 14 figures, power 585.2 mW among them). Every check that failed only because a row of signoff/pending no longer matched anything (gatesim, power, drc, macros, routing and levels: the bank clocks, the workload run, the pins' width markers, the tile's LEF, the router's markers and the tile of run T7 in P6) passed in all its own items, and those rows are removed. The final netlist passes every gate-level run, and the equivalence and RTL checks find only the tiles' 16 ``scan_in`` pins. The lines of the checks that failed on their own items:
 
-What was not run: ``make signoff`` from a clean checkout (its steps were run one by one), a top built around the tile of run T8, an ECO of the top, the RVT ECO, and sign-off of the top with the clock taps of P7.
+   ::
+
+      OPEN  clocks       7 of 10 items passed
+              fail port_skew/func/SS/clk: 0.04797 ns (at most 0.047055), out_data[112]_reg/CLK at 0.5642,
+              mean 0.5162; 20 of 863 port registers over
+              fail slew/func/TT: 155.58 ps (at most 60), u_reg_block.count_value[12]_reg/CLK; 33 of 6031 pins over
+      FAIL  electrical   6 of 13 items passed
+              fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[6]
+              fail slew/func/SS: 152 pins over; worst _27634_/C2 0.5512 ns (at most 0.32)
+      FAIL  ir           0 of 3 items passed
+              fail drop/VSS: 9.1987 % (at most 1.5), 64.4 mV at delaybuf_56_clk (139.644, 104.76)
+              fail drop/VDD: 8.994 % (at most 1.5), 63 mV at u_collector.bank[7].ram.macro (389.032, 41.76)
+      OPEN  slack        29 of 36 items passed
+              fail setup/func/SS: -0.11558 ns (at least 0), u_reg_block.count_value[3]_reg/QN to reg_rdata[3]_reg/D;
+              13 of 20543 endpoints miss
+              fail hold/func/FF: -0.025585 ns (at least 0), u_collector.bank[24].ram.read_address[3]_reg/QN to
+              u_collector.bank[24].ram.macro/raddr_in[3]; 38 of 20543 endpoints miss
+              fail hold/shift/SS: -0.069971 ns (at least 0), scan_in[6] to tile_set[162]_reg/SI; 12 of 26807 endpoints miss
+      SIGNOFF FAIL dfe_top (not signed off): 17 passed; failed: gatesim, macros, routing, power, ir, drc, electrical, levels;
+      open: equiv, rtl, slack, clocks; not applicable: frozen, antenna, rebuilt, faults, record
+   The drop is the first that the top has been measured at, since the workload run failed on the netlist of P6. The analysis feeds each rail over its 45 or 46 pin shapes on M9 with ideal supplies and counts each tile with the 11.4 mW of its own run, so the top's grid carries about six times the drop that its share allows. DRC judged no marker on 292 of the die's 1,457 windows, which signoff drew, and left 160,909 markers in 16 rules that stock blocks break too. LVS traced the metal to the cells' and macros' pins and passed.
+
+Own checks
+   Flat timing of the top of run P10 with the tile of run T8 in all eight instances (``make own-checks``, 358,433 instances, 9 SPEF files): setup -115.6 ps at SS in mode func (20 endpoints, worst across a tile input -68.0 ps from ``tile_set[160]_reg`` into ``u_tile_4``), hold -25.6 ps at FF (38 endpoints, read addresses of output banks), hold -46.2 ps at FF in mode shift (55 endpoints), and setup met in mode shift. Paths across the tile boundary hold by at least 7.9 ps at FF. The level report passed at both levels (top skew 129.4 ps at SS over 6,031 registers, tile as in S1), and the Vt check passed in both partitions (top 0.3% SLVT, 22.9% RVT). The scan shift simulation passed on the final netlist of the top (16 chains of 2,101 to 2,103 flops, each through one tile chain, built in 852 s and run in 30 s) and on the tile's (two chains, built in 275 s). The four-state simulations passed on the RTL of both levels.
+
+What was not run: ``make signoff`` from a clean checkout (its steps were run one by one for P10), an ECO of the top, and the RVT ECO.

@@ -10,7 +10,7 @@ The picture shows the routed top of run P10: the input banks in the north band, 
 
 ## Targets and results
 
-Figures come from the runs named in runs/index.rst: the tile's from run T8 and its sign-off runs, the top's from run P10 and its sign-off run (the tile's end in SIGNOFF PASS, the top's in @TOPVERDICT@). Both layouts were built from the frozen RTL, whose last change (commit 73e983d) touched only simulation checks and left the netlists as they were. The tile of T8 was built by the flow of commit 8503a6f, and built again from the same flow files for P10 with the same figures. The top of P10 was built by the flow of commit afc6964.
+Figures come from the runs named in runs/index.rst: the tile's from run T8 and its sign-off runs, the top's from run P10 and its sign-off run (the tile's end in SIGNOFF PASS, the top's in SIGNOFF FAIL, with every miss of its own in signoff/pending). Both layouts were built from the frozen RTL, whose last change (commit 73e983d) touched only simulation checks and left the netlists as they were. The tile of T8 was built by the flow of commit 8503a6f, and built again from the same flow files for P10 with the same figures. The top of P10 was built by the flow of commit afc6964.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -23,35 +23,36 @@ Figures come from the runs named in runs/index.rst: the tile's from run T8 and i
 | Tile hold, extracted | met | +12.3 ps at FF in mode func, +32.9 ps at SS in mode shift | T8, signoff slack check |
 | Tile routing, DRC, LVS | clean | 0 router violations, DRC 0, LVS pass | T8, signoff routing, drc and lvs checks |
 | Tile clock | skew and slew within signoff's limits | skew 20.1 ps, clock slew 35.5 ps at TT | T8, signoff clocks check |
-| Top cells (own logic) | ceiling 36,000 (estimate 18,000) | 34,884 placed; 47,934 routed, with 9,454 hold buffers | P3, P6 |
-| Block cells | about 186,000 | about 358,000 routed | T8, P6 |
-| Top setup at SS, extracted | met | -91.0 ps (TNS -366.5 ps) | P6 |
-| Top hold at FF, extracted | met | -13.8 ps (TNS -1,294.0 ps) | P6 |
-| Top routing | no violation | 5 end-of-line markers on M4 at input bank 6 | P6 |
-| Flat timing, func at SS | met | -91.0 ps, worst across a tile input -89.3 ps | own check on P6 with the tile of T7 |
-| Outline | 1.5:1 with a 30% x 35% north-east notch | 461.7 x 307.8 um, notch 138.51 x 107.73 um | P2 to P6 |
+| Top clock | port registers within 47 ps of the mean, clock slew at most 60 ps at TT | port registers up to 47.97 ps from the mean at SS (20 of 863 over 47.06); clock slew 155.6 ps at TT on 33 of 6,031 pins | P10, S4 clocks check |
+| Top cells (own logic) | ceiling 36,000 (estimate 18,000) | 35,406 placed; 47,953 routed, with 9,472 hold buffers | P10 |
+| Block cells | about 186,000 | 358,433 routed (flat timing's count) | T8, P10 |
+| Top setup at SS, extracted | met | -115.6 ps (TNS -409.5 ps) | P10 |
+| Top hold at FF, extracted | met | -25.6 ps (TNS -371.5 ps) | P10 |
+| Top routing | no violation | 0 router violations, no unrouted net; DRC 0 judged markers on 292 of 1,457 windows that signoff drew, LVS pass | P10, S4 |
+| Flat timing, func at SS | met | -115.6 ps, worst across a tile input -68.0 ps; hold -25.6 ps at FF | own check on P10 with the tile of T8 |
+| Outline | 1.5:1 with a 30% x 35% north-east notch | 461.7 x 307.8 um, notch 138.51 x 107.73 um | P2 to P10 |
 | Tile utilization | 60% at start | core sized at 60%, 64.0% routed | T8 |
-| Static IR drop | 0.5% in the tile, 1.5% in the top | tile 0.120% at 11.4 mW; top not measured | signoff ir check, T8 |
-| Vt mix | SLVT at most 25%, then 35% RVT by ECO | tile 2.3% SLVT, 5.3% RVT; top 0.3% SLVT, 22.4% RVT | T8, P6 (own Vt check on T7 and P6); the RVT ECO is not done |
+| Static IR drop | 0.5% in the tile, 1.5% in the top | tile 0.120% at 11.4 mW; top 9.20% on VSS and 8.99% on VDD at 585.2 mW | signoff ir check, S3 and S4 |
+| Vt mix | SLVT at most 25%, then 35% RVT by ECO | tile 2.3% SLVT, 5.3% RVT; top 0.3% SLVT, 22.9% RVT | T8, P10 (final cell counts); the RVT ECO is not done |
 
 ## What is closed and what is open
 
-Closed: `dfe_tile`, signed off in its own run (SIGNOFF PASS, run T8), the specification (doc/), the reference model and testbench, the RTL at full size with `TILE_ENGINES` = 4 and its freeze, constraints for modes `func` and `shift` at both levels, the make flow from RTL to GDS at both levels, the project's own checks and simulations, and CI.
+Closed: `dfe_tile`, signed off in its own runs (SIGNOFF PASS, runs S1 and S3 on run T8), the specification (doc/), the reference model and testbench, the RTL at full size with `TILE_ENGINES` = 4 and its freeze, constraints for modes `func` and `shift` at both levels, the make flow from RTL to GDS at both levels, a routed top around the signed-off tile (run P10) with its full sign-off run (S4), the project's own checks and simulations, and CI.
 
 Open, with every miss of the last sign-off runs in signoff/pending:
-- The top of run P6 is not a functional design. Its clock stage hung 23 input and output banks on taps behind the rotators' clock gates, which sign-off's equivalence check found and which makes the final netlist fail every gate-level run. The clock stage now taps only the ungated tree and stops when a tile or bank clock pin has a gate in its fan-in (trial P7), but the input-bank field then lies about 25 um from the nearest ungated buffer (clock slew 453 ps), so the banks need a branch of the tree of their own. No routed top has the fix yet.
-- The top misses timing after extraction (setup -91.0 ps on the register block's read data across the die, hold -13.8 ps at FF on output bank write masks, -44.3 ps in mode shift), its clock tree spreads over 193 ps at SS so that port registers lie up to 69.8 ps from the mean, 140 pins exceed the slew limit, and 9,454 hold buffers take its own logic to 47,934 cells, over the 36,000 ceiling. Detailed routing left 5 end-of-line markers on M4 at input bank 6, and the deck finds 1,396 width markers on the top's pins.
-- The top was laid out with views of the tile from before the tile's ECO (run T4), so every top figure is an estimate, and sign-off's macros check finds the tile's LEF changed.
-- Flat timing of the top with every tile instance misses setup by 91.0 ps at SS and hold by 22.1 ps at FF (58.2 ps in mode shift). The worst path across a tile boundary runs from the top's ``tile_set`` registers into a tile's active set (-89.3 ps), because the tiles' clock pins are reached up to 70 ps before their target.
-- The static drop of the top and the power of the block are not measured, because the workload run fails on the top's final netlist.
-- The block is about 358,000 cells against the customer's estimate of about 186,000 (tile 38,810 against 21,000, within its 42,000 ceiling).
-- The tile's sign-off read its DRC deck on 36 of its 100 windows, which signoff draws, and 64 of its 11,189 RTL compare points (pre-sum registers) rest on 20,000 random cycles rather than a proof.
-- The top's ECO script (flow/dfe_top/eco.tcl) has never run and still has the three faults that the tile's ECO was cured of (extraction in the same session, no loading of the guides, routing only the changed nets). The top's floorplan does not remove unused tie cells as the tile's does since synthesis gives every constant bit its own tie cell.
+- The top (run P10) is not signed off. Its sign-off run S4 ended in SIGNOFF FAIL: gatesim, macros, routing, power, drc and levels failed only on pending rows of run P6 that no longer match anything (now removed), and the misses of its own are the timing, clock, slew, port buffer and drop items below. The final netlist passes every gate-level run, DRC judged no marker on the 292 windows that signoff drew, and LVS passed.
+- The top's static drop is 9.20% on VSS and 8.99% on VDD against its 1.5%, its first measurement. Its grid has not been sized for the tiles' power (each tile at the 11.4 mW of its own run, 585.2 mW in all).
+- `scan_in[6]` has no port buffer, and mode shift misses hold by 70.0 ps at SS from it into `tile_set[162]_reg`.
+- The top misses timing after extraction: setup -115.6 ps at SS on the `reg_rdata` port registers, which start at the register block's count registers on a slow clock leaf about 95 um across, and hold -25.6 ps at FF on read addresses of output banks 16 and 24, whose clock pins come out only about 17 ps ahead of the flops' mean. The top's ECO, which repairs the routed database against its own extraction, has not run.
+- The top's clock tree spreads the flops over 129 ps at SS after extraction. The leaves' balance brought the leaves' means within 34 ps, but leaf nets up to about 140 um across remain, so the port registers reach 48 ps after the mean (at most 47) and some register clock pins exceed the 60 ps clock slew at TT.
+- The top's own logic is 47,953 cells against the 36,000 ceiling, with 9,472 hold buffers (8,540 in the clock stage). Most sit on scan inputs between neighbouring flops of a chain, which stitching by location takes across clock leaves, and on the feeder's port registers behind `in_data`, whose minimum input delay of 0 meets registers clocked after the mean. The block is about 358,000 cells against the customer's estimate of about 186,000 (tile 38,810 against 21,000, within its 42,000 ceiling).
+- The tile's sign-off reads its DRC deck on 36 of its 100 windows, which signoff draws, and 64 of its 11,189 RTL compare points (pre-sum registers) rest on 20,000 random cycles rather than a proof.
 - The RVT ECO (35% RVT in every partition) is not started.
 - The LMS counters' saturation is tested only by a run of 5.4 million clocks that is too long for the bench list (see doc/verification.rst).
-- Three mutants of the tile survive. Each changes only the enable of a clock gate and no port.
+- Three mutants of the tile survive sign-off's mutation check. Each changes only the enable of a clock gate and no port, and the bench may not reach inside the design. The engine clock gate check (`make gate-check`, in CI), a checker bound into every tile, fails on each of them.
 - The scan shift simulation uses copies of the kit's cell models that drive flop outputs in the nonblocking region, and Verilator simulates two states (doc/own_sims.rst).
 - In flat timing the port delays count from the mean clock arrival of every register in the session, tile registers included, so its port paths are not directly comparable with the top's own sign-off (doc/own_checks.rst).
+- `make signoff` has not been run end to end from a clean checkout. Its steps were run one by one for run P10.
 
 ## Using the repository
 
