@@ -23,7 +23,7 @@ Figures come from the runs named in runs/index.rst: the tile's from run T8 and i
 | Tile hold, extracted | met | +12.3 ps at FF in mode func, +32.9 ps at SS in mode shift | T8, signoff slack check |
 | Tile routing, DRC, LVS | clean | 0 router violations, DRC 0, LVS pass | T8, signoff routing, drc and lvs checks |
 | Tile clock | skew and slew within signoff's limits | skew 20.1 ps, clock slew 35.5 ps at TT | T8, signoff clocks check |
-| Top clock | port registers within 47 ps of the mean, clock slew at most 60 ps at TT | port registers up to 47.97 ps from the mean at SS (20 of 863 over 47.06); clock slew 155.6 ps at TT on 33 of 6,031 pins | P10, S4 clocks check |
+| Top clock | port registers within 47 ps of the mean, clock slew at most 60 ps at TT | port registers up to 47.97 ps from the mean at SS (20 of 863 over 47.06); clock slew up to 155.6 ps at TT, 33 of 6,031 pins over | P10, S4 clocks check |
 | Top cells (own logic) | ceiling 36,000 (estimate 18,000) | 35,406 placed; 47,953 routed, with 9,472 hold buffers | P10 |
 | Block cells | about 186,000 | 358,433 routed (flat timing's count) | T8, P10 |
 | Top setup at SS, extracted | met | -115.6 ps (TNS -409.5 ps) | P10 |
@@ -45,11 +45,11 @@ Open, with every miss of the last sign-off runs in signoff/pending:
 - `scan_in[6]` has no port buffer, and mode shift misses hold by 70.0 ps at SS from it into `tile_set[162]_reg`.
 - The top misses timing after extraction: setup -115.6 ps at SS on the `reg_rdata` port registers, which start at the register block's count registers on a slow clock leaf about 95 um across, and hold -25.6 ps at FF on read addresses of output banks 16 and 24, whose clock pins come out only about 17 ps ahead of the flops' mean. The top's ECO, which repairs the routed database against its own extraction, has not run.
 - The top's clock tree spreads the flops over 129 ps at SS after extraction. The leaves' balance brought the leaves' means within 34 ps, but leaf nets up to about 140 um across remain, so the port registers reach 48 ps after the mean (at most 47) and some register clock pins exceed the 60 ps clock slew at TT.
-- The top's own logic is 47,953 cells against the 36,000 ceiling, with 9,472 hold buffers (8,540 in the clock stage). Most sit on scan inputs between neighbouring flops of a chain, which stitching by location takes across clock leaves, and on the feeder's port registers behind `in_data`, whose minimum input delay of 0 meets registers clocked after the mean. The block is about 358,000 cells against the customer's estimate of about 186,000 (tile 38,810 against 21,000, within its 42,000 ceiling).
+- The top's own logic is 47,953 cells against the 36,000 ceiling (sign-off's size check counts the synthesized netlist, 33,768 cells, and passes), with 9,472 hold buffers (8,540 in the clock stage). Most sit on scan inputs between neighbouring flops of a chain, which stitching by location takes across clock leaves, and on the feeder's port registers behind `in_data`, whose minimum input delay of 0 meets registers clocked after the mean. The block is about 358,000 cells against the customer's estimate of about 186,000 (tile 38,810 against 21,000, within its 42,000 ceiling).
 - The tile's sign-off reads its DRC deck on 36 of its 100 windows, which signoff draws, and 64 of its 11,189 RTL compare points (pre-sum registers) rest on 20,000 random cycles rather than a proof.
 - The RVT ECO (35% RVT in every partition) is not started.
 - The LMS counters' saturation is tested only by a run of 5.4 million clocks that is too long for the bench list (see doc/verification.rst).
-- Three mutants of the tile survive sign-off's mutation check. Each changes only the enable of a clock gate and no port, and the bench may not reach inside the design. The engine clock gate check (`make gate-check`, in CI), a checker bound into every tile, fails on each of them.
+- Three mutants of the tile survive sign-off's mutation check. Each changes only the enable of a clock gate and no port, and the bench may not reach inside the design. The engine clock gate check (`make gate-check`, in CI), a checker bound into every tile, failed on each of them applied by hand to a copy of the RTL (the second in three runs of an earlier build of the check), and its self-test applies the first.
 - The scan shift simulation uses copies of the kit's cell models that drive flop outputs in the nonblocking region, and Verilator simulates two states (doc/own_sims.rst).
 - In flat timing the port delays count from the mean clock arrival of every register in the session, tile registers included, so its port paths are not directly comparable with the top's own sign-off (doc/own_checks.rst).
 - `make signoff` has not been run end to end from a clean checkout. Its steps were run one by one for run P10.
