@@ -10,7 +10,7 @@ The picture shows the routed top of run P10: the input banks in the north band, 
 
 ## Targets and results
 
-Figures come from the runs named in runs/index.rst: the tile's from run T8 and its sign-off runs, the top's from run P10 and its sign-off run (the tile's end in SIGNOFF PASS, the top's in SIGNOFF FAIL, with every miss of its own in signoff/pending). Both layouts were built from the frozen RTL, whose last change (commit 73e983d) touched only simulation checks and left the netlists as they were. The tile of T8 was built by the flow of commit 8503a6f, and built again from the same flow files for P10 with the same figures. The top of P10 was built by the flow of commit afc6964.
+This README's figures and its lists of what is closed and open stand as of commit 4376d6e, which holds runs T8, P10, S3 and S4. Figures come from the runs named in runs/index.rst: the tile's from run T8 and its sign-off runs, the top's from run P10 and its sign-off run (the tile's end in SIGNOFF PASS, the top's in SIGNOFF FAIL, with every miss of its own in signoff/pending). Both layouts were built from the frozen RTL, whose last change (commit 73e983d) touched only simulation checks and left the netlists as they were. The tile of T8 was built by the flow of commit 8503a6f, and built again from the same flow files for P10 with the same figures. The top of P10 was built by the flow of commit afc6964.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
