@@ -99,6 +99,17 @@ technology LEF has no antenna rules, and the tile's abstract gives its pins no a
 ``check_antennas`` has nothing to judge at the top or at the tile edge. It runs after global and
 detailed routing all the same and must report nothing.
 
+ECO
+---
+
+The ECO stage reads the routed database with its own extraction in each corner and repairs slew, setup
+and hold as the earlier stages do. Cells that the repair leaves alone are locked while the new and
+resized cells are legalized. Only the nets of new, resized and moved cells lose their wires. The
+incremental global route then routes those nets and may end over capacity in a few edges, which the
+detailed router resolves. Every other net keeps its detailed route, the clock tree's among them. A
+pin of an untouched net can be left without an access point (``DRT-1231``), and its net is then routed
+again as well, for up to three rounds.
+
 Results
 -------
 
@@ -137,12 +148,18 @@ Setup after extraction misses by 115.6 ps on the ``reg_rdata`` port registers, w
 starts at the register block's count registers. Those hang on one leaf net about 95 um across, with a
 clock slew of 156 ps, and are clocked 83 ps after the port register. The hold misses are read
 addresses of output banks whose clock pins come out only about 17 ps ahead of the flops' mean at FF.
-The ECO stage repaired both on P10's routed database (run E1), but it routes the whole top again, clock
-nets included, and after that reroute setup read -118.1 ps and hold -31.7 ps. An ECO of the top has to
-keep the wires of every net that it does not change.
+The ECO stage repaired both on P10's routed database (run E1), but it routed the whole top again, clock
+nets included, and after that reroute setup read -118.1 ps and hold -31.7 ps. The stage now keeps the
+wires of every net that it does not change.
 
 Run P11 was built with the clock chains, the span-bounded clones, the freed hold buffers, the first
 wide-strap grid and the register block's read register. Its clock stage met timing with placement
 parasitics (setup -3.4 ps at one endpoint, hold +6.4 ps) with the flops' spread cut to 56 ps at SS and
 3,741 hold buffers. With global routes the spread grew back to 120 ps and setup read -188.3 ps, and the
 run was stopped in repair. The run records give the causes.
+
+Run P12 was built with the registered address decode of the register block and grid G2, and routed
+without violations after 48 iterations of the detailed router. Extracted, it misses setup by 77.1 ps
+at the read register of the register block and hold by 8.9 ps at the ``reg_rdata`` port registers, and
+its flops spread over 109 ps at SS. About 100 clock pins exceed 60 ps of slew on the lowest nets of
+the builder's H-tree (run C1). The run records give its sign-off run and ECO.
