@@ -63,19 +63,43 @@ if {[catch {check_placement -verbose} message]} {
 global_connect
 
 # routing
-# Every signal net loses its wires and is routed again, globally and then in detail. The incremental global
-# route of the changed nets ended in congestion (GRT-0116) on the routed top of run P10, where the global route
-# stage had needed its extra iterations, so the whole top is routed globally again with that stage's capacities.
-puts "eco: [llength [changed_nets $before [instance_states]]] nets of changed cells"
-global_route -end_incremental -allow_congestion
-foreach net [[ord::get_db_block] getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+# Only the nets of new, resized and moved cells lose their wires. Every other net keeps its detailed route,
+# the clock tree's among them, so that the timing outside the repair stays as extracted. The incremental global
+# route may end over capacity in a few edges (GRT-0116 on the top of run P10), which detailed routing resolves.
+set block [ord::get_db_block]
+set changed [changed_nets $before [instance_states]]
+puts "eco: [llength $changed] nets of changed cells"
+proc destroy_wires {block names} {
+  set count 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
   }
+  return $count
 }
-pin_access
-route_globally $report_dir/congestion_eco.rpt
-detailed_route -output_drc $report_dir/eco_drc.rpt -output_maze $build_dir/logs/eco_maze.log -verbose 1
+puts "eco: wires of [destroy_wires $block $changed] nets removed"
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_eco.rpt
+
+# A pin of an untouched net can be left without an access point (DRT-1231). Its net is then routed again
+# as well, up to a few rounds.
+for {set round 1} {1} {incr round} {
+  if {![catch {detailed_route -output_drc $report_dir/eco_drc.rpt -output_maze $build_dir/logs/eco_maze.log -verbose 1} message]} {
+    break
+  }
+  if {$round > 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+    fail "eco detailed route: $message"
+  }
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    fail "eco detailed route: $message, and the pin has no net"
+  }
+  set name [[$iterm getNet] getName]
+  puts "eco: $pin has no access point, net $name is routed again"
+  destroy_wires $block [list $name]
+}
 set violations [detailed_route_num_drvs]
 set unrouted [unrouted_nets]
 set file [open $report_dir/eco_summary.txt w]
