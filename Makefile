@@ -141,6 +141,9 @@ build/dfe_tile/views/dfe_tile.v build/dfe_tile/views/dfe_tile.spef: build/dfe_ti
 # top
 -include flow/dfe_top/top.mk
 
+# the Vt recovery of the closed levels
+-include flow/vt.mk
+
 # the project's own checks of the built levels, and the simulations of netlists
 -include tools/checks.mk
 -include tb/sim.mk

@@ -329,3 +329,116 @@ latency at the registers is 210 to 230 ps at SS (20 ps spread), and the worst cl
 The 30 worst setup paths all run from the frame start register through its buffer tree to the
 pre-sum registers of the engines, and the engine loop's registers follow them. The worst hold paths
 end at scan inputs. The tile's ceiling is 42,000 cells.
+
+Vt recovery
+-----------
+
+The tile is closed with LVT cells and at most 25% SLVT. At least 35% of its cells must then be RVT,
+with SLVT still within 25% and timing met at both corners. The recovery is an ECO on the closed
+database in ``build/dfe_tile/final/``. The LVT, SLVT and RVT twins of an ASAP7 cell share footprint and
+pins, so a cell is swapped in place (``dbInst swapMaster``) and no wire changes. ``make vt-tile``
+runs the steps below and writes the recovered tile to ``build/dfe_tile/vt/``, a folder laid out like
+a build folder, so that ``extract.tcl`` and ``views.tcl`` serve it unchanged. The settings are in
+``flow/dfe_tile/vt_setup.tcl``.
+
+=======================  ===========================================================================
+step                     result
+=======================  ===========================================================================
+swaps                    ``build/dfe_tile/vt/final/``: database, DEF and netlist, with
+                         ``vt_batches.txt`` and ``vt_cells.txt`` in ``build/dfe_tile/reports/``
+extraction               ``build/dfe_tile/vt/final/dfe_tile.spef``
+timing                   ``build/dfe_tile/vt/reports/vt_func_corners.txt`` and
+                         ``vt_shift_corners.txt``
+Vt mix                   ``build/dfe_tile/vt/reports/vt_mix_dfe_tile.txt``, with the lower bound of
+                         35% RVT
+GDS                      ``build/dfe_tile/vt/final/dfe_tile.gds``
+views                    ``build/dfe_tile/vt/views/``: LEF, Liberty at SS, TT and FF, netlist, SPEF
+=======================  ===========================================================================
+
+The swap session (``flow/dfe_tile/vt.tcl``) reads the closed database with its SPEF at SS and FF and
+the functional SDC. Every LVT cell outside the clock tree is a candidate. Clock buffers and clock
+gates keep their flavour, so that the latency and spread of the closed tree stay as they were. The
+candidates are swapped in batches of 1,000, each time those with the most setup slack at SS at that
+moment (the worst slack at any pin of the cell). After each batch three limits are judged:
+
+- setup at SS with ``scan_en`` held low as in mode ``func``, at least 10 ps,
+- hold at FF with ``scan_en`` released, at least 10 ps, because the top reads hold inside a tile 4 to
+  6 ps worse than the tile alone,
+- slew at every pin with ``scan_en`` released, at least 5% inside the Liberty limit (320 ps at SS).
+
+Releasing ``scan_en`` adds the hold checks and the scan enable nets of mode ``shift``, and neither
+depends on the period. Setup in mode ``shift`` has about 8 ns of slack and is judged after
+extraction. A batch member on a path below a limit, or driving a net with a pin above the slew
+ceiling, is swapped back and never tried again. If no member is found there, the members that load
+those nets go back, and after them the rest of the batch. The swaps stop at 36% RVT, one point above
+the requirement, so that a later hold fix with LVT buffers keeps the tile above 35%.
+
+``filler_placement`` gives each gap in the rows fill of the flavour of the cell on its left, so after
+the swaps every fill cell takes the flavour of its left neighbour again. On the closed tile this
+rule changes no fill cell. The recovered database is then extracted in a session of its own, and
+``flow/dfe_tile/vt_timing.tcl`` times each mode in a session of its own, because the SDC helper
+refuses to replace an input delay that has a reference pin. It fails below 10 ps of setup at SS or of
+hold at FF, and on any pin over the slew or capacitance limit. ``signoff/dfe_tile_rvt.toml`` signs
+off the recovered tile. Its ``[frozen]`` table starts from the closed database and keeps ports,
+logic, clock tree, placement, pins, outline and the wires of M1 to M5, which a Vt swap leaves as
+they were. The netlist and the base layers change with the masters.
+
+Where the RVT comes from
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cells fall into groups by module and kind. Hold buffers were RVT already. The tie cells and
+nearly all of the distribution of ``scan_en``, the scan inputs and the reset are swapped first,
+because they have no timed path in mode ``func`` or a large slack. The rest comes from the logic off
+the engine loop, the coefficient sets and the LMS counters, in the order of their slack. The last
+batch of run V1 reached cells with 276 ps of setup slack, so the engine loop, nearly all LMS counter
+registers, half of the port buffers and every other cell with less slack stay LVT.
+
+============================  ======  ==========  =========
+group                         cells   RVT before  RVT after
+============================  ======  ==========  =========
+engine logic                  20,813  2           4,328
+engine registers              1,056   0           566
+coefficient set logic         5,902   32          2,996
+coefficient set registers     1,672   0           464
+LMS counter logic             5,457   0           2,903
+LMS counter registers         703     0           21
+boundary logic                178     9           151
+boundary registers            20      0           16
+port buffers                  473     0           258
+scan and reset distribution   96      58          92
+tie cells                     216     0           216
+hold buffers                  1,953   1,953       1,953
+clock tree                    271     8           8
+total                         38,810  2,062       13,972
+============================  ======  ==========  =========
+
+Run V1
+~~~~~~
+
+A first trial of the stage judged setup and hold only. It reached 36% RVT with timing met, but
+sign-off found 172 pins over the slew limit at SS, up to 340.4 ps on ``slicer_constants[217]``. The
+slicer constant nets cross all four engines from ``INVx1`` drivers, and those drivers had been
+swapped to RVT. The stage now judges slew as well, and ``vt_timing.tcl`` fails on that trial's
+database with the same 172 pins.
+
+Run V1 recovered the closed tile of run T8 in 14 batches. It swapped 11,910 LVT cells to RVT and
+undid 54 swaps for slew, none for setup or hold. 30,510 fill cells took the flavour of their new
+neighbours. Its extraction equals that of T8 but for the cell names, so no wire changed. Setup gained
+0.4 ps, because an RVT cell has 2 to 4% less input capacitance than its LVT twin and the swapped
+loads on the frame start's buffer tree slow it less. The worst hold endpoints are still scan
+inputs. The figures are read from the recovered tile's own extraction, in a session for each mode.
+
+==========================  =================  =================
+figure                      T8 (closed)        V1 (recovered)
+==========================  =================  =================
+cells                       38,810             38,810
+LVT                         35,845 (92.4%)     23,935 (61.7%)
+SLVT                        903 (2.3%)         903 (2.3%)
+RVT                         2,062 (5.3%)       13,972 (36.0%)
+RVT area                    172.7 um2 (3.5%)   1,623.9 um2 (33.0%)
+``func`` setup at SS        +15.1 ps           +15.5 ps
+``func`` hold at FF         +12.3 ps           +13.8 ps
+``shift`` setup at SS       +8,189.2 ps        +8,193.1 ps
+``shift`` hold at FF        +12.3 ps           +13.8 ps
+worst slew at SS            295.6 ps           303.6 ps
+==========================  =================  =================

@@ -110,7 +110,8 @@ own-checks-selftest: flat-timing-selftest level-report-selftest vt-mix-selftest
 after_builds = { ! grep -qs FAILED $(verdict_dir)/build-*.verdict || { echo "not run, because an earlier build failed"; false; }; } &&
 signoff_level = $(SIGNOFF) run signoff/$(1).toml --out build/signoff/$(1) -j $(THREADS) > $(verdict_dir)/signoff-$(1).out 2>&1; \
 	cat $(verdict_dir)/signoff-$(1).out; grep -q '^SIGNOFF PASS' $(verdict_dir)/signoff-$(1).out
-signoff_steps := build-tile build-views build-top signoff-dfe_tile signoff-dfe_top $(flat_steps) $(level_steps) $(vt_steps) \
+signoff_steps := build-tile build-views build-top signoff-dfe_tile signoff-dfe_top build-vt-tile signoff-dfe_tile_rvt \
+	$(flat_steps) $(level_steps) $(vt_steps) \
 	selftest-flat selftest-level selftest-vt scan-sim-dfe_tile scan-sim-dfe_top fourstate gate-check
 
 
@@ -121,6 +122,8 @@ signoff:
 	$(call own_step,build-top,$(after_builds) $(MAKE) --no-print-directory final BLOCK=dfe_top)
 	$(call own_step,signoff-dfe_tile,$(call signoff_level,dfe_tile))
 	$(call own_step,signoff-dfe_top,$(call signoff_level,dfe_top))
+	$(call own_step,build-vt-tile,$(after_builds) $(MAKE) --no-print-directory vt-tile)
+	$(call own_step,signoff-dfe_tile_rvt,$(call signoff_level,dfe_tile_rvt))
 	@$(MAKE) --no-print-directory -j1 $(flat_steps) $(level_steps) $(vt_steps) || true
 	$(call own_step,selftest-flat,$(MAKE) --no-print-directory flat-timing-selftest)
 	$(call own_step,selftest-level,$(MAKE) --no-print-directory level-report-selftest)
