@@ -15,15 +15,15 @@ dfe_tile,timed_endpoints,17395
 dfe_tile,wire_length_um,226017
 dfe_top,bench_cycles,5651
 dfe_top,bench_lane_symbols_per_clock,25
-dfe_top,cell_area_um2,6467.28
+dfe_top,cell_area_um2,6560.85
 dfe_top,core_area_um2,140454
 dfe_top,die_area_um2,142111
 dfe_top,excepted_endpoints,16
 dfe_top,exceptions,3
-dfe_top,hold_slack_ns,-0.069971
+dfe_top,hold_slack_ns,-0.046975
 dfe_top,period_ns,0.9411
-dfe_top,power_mw,585.222
-dfe_top,setup_slack_ns,-0.115582
-dfe_top,synth_cells,33768
-dfe_top,timed_endpoints,47834
-dfe_top,wire_length_um,992237
+dfe_top,power_mw,587.915
+dfe_top,setup_slack_ns,-0.077088
+dfe_top,synth_cells,33806
+dfe_top,timed_endpoints,48689
+dfe_top,wire_length_um,998430
