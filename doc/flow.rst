@@ -441,4 +441,11 @@ RVT area                    172.7 um2 (3.5%)   1,623.9 um2 (33.0%)
 ``shift`` setup at SS       +8,189.2 ps        +8,193.1 ps
 ``shift`` hold at FF        +12.3 ps           +13.8 ps
 worst slew at SS            295.6 ps           303.6 ps
+power at the workload       11.40 mW           11.23 mW
 ==========================  =================  =================
+
+Sign-off of V1 with ``signoff/dfe_tile_rvt.toml`` passed every check but record, which found no row
+for ``dfe_tile_rvt`` in runs/signoff.csv. The frozen check found no change to ports, logic, clock
+tree, placement, pins, outline or the wires of M1 to M5, with 11,910 cells resized and no net
+rerouted. The power figures are sign-off's, and the small gain is leakage, because switching power
+dominates the tile.

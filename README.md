@@ -37,12 +37,12 @@ This README's figures and its lists of what is closed and open stand as of the c
 
 ## What is closed and what is open
 
-Closed: `dfe_tile`, signed off in its own runs (SIGNOFF PASS, runs S1 and S3 on run T8), the specification (doc/), the reference model and testbench, the RTL at full size with `TILE_ENGINES` = 4 and its freeze, constraints for modes `func` and `shift` at both levels, the make flow from RTL to GDS at both levels, a routed top around the signed-off tile (run P12) with its full sign-off run (S5), the project's own checks and simulations, and CI. In S5 the equivalence and RTL checks pass in full, because the top's scan chains run through the tile chains as the RTL wires them (issue 9, class 6), and the final netlist passes every gate-level run.
+Closed: `dfe_tile`, signed off in its own runs (SIGNOFF PASS, runs S1 and S3 on run T8, to be repeated on the current RTL as below), the specification (doc/), the reference model and testbench, the RTL at full size with `TILE_ENGINES` = 4 and its freeze, constraints for modes `func` and `shift` at both levels, the make flow from RTL to GDS at both levels, a routed top around the signed-off tile (run P12) with its full sign-off run (S5), the project's own checks and simulations, and CI. In S5 the equivalence and RTL checks pass in full, because the top's scan chains run through the tile chains as the RTL wires them (issue 9, class 6), and the final netlist passes every gate-level run.
 
 Open, with every miss of the last sign-off runs in signoff/pending:
 - The top is not signed off. S5 on run P12 ended in SIGNOFF FAIL with 21 checks passed, among them routing, LVS, power (587.9 mW), grid, placement, crossings, gatesim, bench and mutants. It failed on DRC (below) and on the hierarchy check, because the tile's sign-off run S3 is older than the register block changes L1 and L2, which the tile's bench reads through the top, so the tile must be signed off again on this RTL. The equivalence, RTL and drop checks failed only on pending rows under which nothing failed any more, and those rows are removed. Slack, clocks and electrical stay open with the items below.
 - Setup misses by 77.1 ps at SS after extraction at the register block's read register (`read_value`), whose path from the registered address decode runs through the read OR across the east field, and by up to 35 ps at the feeder's read rotator, the count registers and three clock gate clones of the shadow set. With global routes the same database met setup (+1.7 ps). Hold misses by 8.9 ps at FF at `reg_rdata` port registers, and in mode shift by 47.0 ps at SS from `scan_en` to scan enables of the register block, which the hold repair, run in mode func with the scan enable released, did not fix (the ECO's repair of run E2 stopped at the same endpoints with `RSZ-0064`).
-- The ECO stage now keeps every unchanged net's wires. On P12 (run E2, in a build folder of its own at 3 threads) it repaired 436 slew buffers, 57 resized cells and 48 hold buffers against P12's extraction (setup +9.4 ps, hold +3.8 ps by estimate), but its detailed router appears to route every net again rather than only the 5,146 that lost their wires (a first pass of 64 minutes at 3 threads with 30,551 markers, as many as a full route), and the run was stopped for time. The ECO has no routed result and is not the default of the final stage.
+- The ECO stage now removes only the wires of the nets of changed cells. On P12 (run E2, in a build folder of its own at 3 threads) it repaired 436 slew buffers, 57 resized cells and 48 hold buffers against P12's extraction (setup +9.4 ps, hold +3.8 ps by estimate), but its detailed router appears to route every net again rather than only the 5,146 that lost their wires (a first pass of 64 minutes at 3 threads with 30,551 markers, as many as a full route), and the run was stopped for time. The ECO has no routed result and is not the default of the final stage.
 - The top's clock: flops spread over 109 ps at SS after extraction, port registers reach 54.7 ps ahead of the mean, and 3 clock pins exceed 60 ps of slew at TT. With global routes about 100 pins were estimated over 60 ps on the lowest nets of the tree builder's H-tree, which join leaf buffers far apart in the sparse east field and input-bank band. Five changes of the tree were tried on P12's databases and none adopted (run C1).
 - Class 5: 16 `scan_in` ports drive the tile chains with no port buffer (scan stitching connects each port to its tile after the port buffers), and 3 pins exceed the 320 ps slew limit (152 in P10).
 - The bank grids' M5 to M8 via stacks span the whole M8 strap, which breaks the 640 nm maximum width of M6 (485 DRC markers). The stacks need a bound on their rows, as the top grid has, and the drop must then be judged again.
