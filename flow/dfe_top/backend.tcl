@@ -32,8 +32,16 @@ set clock_feed_length 60
 # Slews are repaired to 60% of the limit, because extraction read up to 551 ps against 320 at SS in run P10, and
 # a tile_set bit at 244 ps cost 336 ps in the tile's input hold buffer.
 set slew_margin 40
-set setup_margin 10
-set hold_margin 10
+# Wires longer than this get repeaters. An unbuffered wire of L um on the platform's signal layers costs about
+# 0.0028 L^2 ps at SS, so 150 um costs about 63 ps. In run P12 a tile_set bit crossed about 480 um of the top on one
+# BUFx4 (87 fF), and flat timing read 658 ps into the tile's input buffer, because the tile's view counts neither its
+# internal wire's load nor the top wire's resistance ahead of it.
+set max_wire_length 150
+# Setup is repaired with 30 ps to spare and hold with 15: in run P12 the register block's read path lost 79 ps
+# from the global-route estimate (+1.7 ps) to extraction (-77.1 ps), and the register port's hold 14 ps (+5.0 to
+# -8.9 ps at FF).
+set setup_margin 30
+set hold_margin 15
 # The platform bars every cell with xp in its name, the hold buffers among them. A BUFx2 holds about 12 ps at
 # FF, so run P10 took 8,540 of them for 2,946 endpoints. The hold buffers are freed for the repair.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
@@ -48,4 +56,46 @@ set routing_adjustments {M2 0.15 M3 0.10 M4 0.10 M5 0.05 M6 0 M7 0}
 set fill_cells {}
 foreach suffix {L SL R} {
   lappend fill_cells FILLER_ASAP7_75t_$suffix FILLERxp5_ASAP7_75t_$suffix
+}
+
+# Hold of both modes in one repair. The shift mode times the scan enable and scan inputs against the same clock
+# edge for hold as the functional mode does, so they are released from case analysis here. Their maximum delays
+# (3,000 ps, for the 10 ns shift cycle) fail setup in the functional cycle, and the repair adds no hold buffer on a
+# path that fails setup: in run P12 it left read_value[5]_reg/SE at -30.8 ps (RSZ-0064) and sign-off read shift
+# hold of -47.0 ps from scan_en. For this repair alone their maximum delays are zero, and the SDC is read again
+# afterwards, which restores them and the case analysis.
+proc repair_hold_both_modes {margin} {
+  global sdc_func
+  set scan_inputs [get_ports {scan_en scan_in*}]
+  unset_case_analysis $scan_inputs
+  set_input_delay {*}[at_mean_arrival clk] -max 0 $scan_inputs
+  repair_timing -hold -hold_margin $margin
+  read_constraints $sdc_func
+}
+
+# Every signal port but the clock must meet exactly one cell, a buffer, on its net, unless it is an input that
+# nothing reads. Run before scan stitching,
+# which moves the scan_out ports onto the chains' last flops.
+proc check_port_buffers {clock_port} {
+  set missing {}
+  set checked 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] eq $clock_port} {
+      continue
+    }
+    incr checked
+    set net [$bterm getNet]
+    set cells [expr {$net eq "NULL" ? {} : [$net getITerms]}]
+    # an input that the design does not read has no load to buffer
+    if {[llength $cells] == 0 && [$bterm getIoType] eq "INPUT"} {
+      continue
+    }
+    if {[llength $cells] != 1 || ![string match BUF* [[[[lindex $cells 0] getInst] getMaster] getName]]} {
+      lappend missing [$bterm getName]
+    }
+  }
+  puts "port buffers: $checked ports checked, [llength $missing] without a buffer of their own"
+  if {[llength $missing]} {
+    fail "ports without a port buffer: [lrange $missing 0 39]"
+  }
 }

@@ -29,7 +29,7 @@ detailed_placement
 estimate_parasitics -placement
 set scan_inputs [get_ports {scan_en scan_in*}]
 unset_case_analysis $scan_inputs
-repair_design -slew_margin $slew_margin
+repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
 set_case_analysis 0 $scan_inputs
 detailed_placement
 
@@ -71,7 +71,7 @@ report_corner_timing clock_built
 
 # timing repair
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
-repair_hold scan_en $hold_margin
+repair_hold_both_modes $hold_margin
 detailed_placement
 optimize_mirroring
 global_connect

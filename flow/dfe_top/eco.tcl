@@ -36,9 +36,9 @@ report_corner_timing eco_before
 # released, so that shift paths are repaired too.
 set before [instance_states]
 global_route -start_incremental
-repair_design -slew_margin $slew_margin
+repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
-repair_hold scan_en $hold_margin
+repair_hold_both_modes $hold_margin
 report_corner_timing eco_repaired
 
 # legalisation

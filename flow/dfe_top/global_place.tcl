@@ -18,7 +18,13 @@ set channel_top [um [[[lindex [instances_of dfe_tile] 4] getBBox] yMin]]
 set channel_right [um [[[lindex [instances_of dfe_tile] 3] getBBox] xMax]]
 set channel [create_blockage -region [list 0 $channel_bottom $channel_right $channel_top] -max_density 30]
 
+# buffer_ports skips inputs under case analysis, which left the 16 scan_in ports without a port buffer in run P12,
+# so the scan ports are released from it for this step
+set scan_inputs [get_ports {scan_en scan_in*}]
+unset_case_analysis $scan_inputs
 buffer_ports -buffer_cell [lindex $buffer_cell 0]
+set_case_analysis 0 $scan_inputs
+check_port_buffers clk
 global_connect
 
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1

@@ -23,11 +23,11 @@ estimate_parasitics -global_routing
 report_corner_timing global_route_routed
 
 # repair against the routed wires
-repair_design -slew_margin $slew_margin
+repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
 incremental_placement $report_dir/congestion_repair_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
-repair_hold scan_en $hold_margin
+repair_hold_both_modes $hold_margin
 incremental_placement $report_dir/congestion_repair_timing.rpt
 estimate_parasitics -global_routing
 

@@ -31,19 +31,21 @@ define_pdn_grid -name tile -macro -cells dfe_tile -voltage_domains CORE -halo {0
 add_pdn_connect -grid tile -layers {M5 M8} -max_rows 2 -cut_pitch {0.08 0.08}
 
 # banks
-# Each bank draws about 10 mA. Wide M5 straps join its M4 supply pins and reach the M6 straps and the full width of
-# every M8 strap above.
+# Each bank draws about 10 mA. Wide M5 straps join its M4 supply pins and reach the M6 straps and every M8 strap
+# above. A stack has at most six rows of cuts, because its M6 pad may be at most 0.64 um tall (M6.W.2): over the
+# whole 1.6 um of an M8 strap it broke that rule 485 times in run P12, and with six rows the estimated drop did not
+# change (10.3 against 10.4 mV on VDD).
 define_pdn_grid -name bank_wide -macro -cells fakeregfile_64x64 -voltage_domains CORE -halo {0.54 0.54 0.54 0.54}
 add_pdn_stripe -grid bank_wide -layer M5 -width 0.408 -spacing 0.192 -pitch 1.2 -offset 1.32 -number_of_straps 6
 add_pdn_connect -grid bank_wide -layers {M4 M5}
 add_pdn_connect -grid bank_wide -layers {M5 M6}
-add_pdn_connect -grid bank_wide -layers {M5 M8} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid bank_wide -layers {M5 M8} -max_rows 6 -cut_pitch {0.08 0.08}
 
 define_pdn_grid -name bank_narrow -macro -cells fakeregfile_32x46 -voltage_domains CORE -halo {0.54 0.54 0.54 0.54}
 add_pdn_stripe -grid bank_narrow -layer M5 -width 0.408 -spacing 0.192 -pitch 1.2 -offset 1.32 -number_of_straps 4
 add_pdn_connect -grid bank_narrow -layers {M4 M5}
 add_pdn_connect -grid bank_narrow -layers {M5 M6}
-add_pdn_connect -grid bank_narrow -layers {M5 M8} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid bank_narrow -layers {M5 M8} -max_rows 6 -cut_pitch {0.08 0.08}
 
 pdngen
 

@@ -15,10 +15,10 @@ report_timing_summary before_repair
 # The scan ports are released from their case analysis for repair_design alone, which skips constant nets, so that
 # scan_en gets a buffer tree to its scan flops and clock gates and every scan input gets repeaters to its chain.
 proc repair_electrical {} {
-  global slew_margin
+  global slew_margin max_wire_length
   set scan_inputs [get_ports {scan_en scan_in*}]
   unset_case_analysis $scan_inputs
-  repair_design -slew_margin $slew_margin
+  repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
   set_case_analysis 0 $scan_inputs
 }
 
