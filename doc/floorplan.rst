@@ -254,8 +254,10 @@ Each bank draws about 10 mA: the Liberty gives 1.345 pJ for every edge of ``rclk
 5.7 mW with both clocks running in every cycle, and the specification adds 1.5 mW for a 64x64 bank and
 0.8 mW for a 32x46 bank. An instance grid for each bank size lays M5 straps 0.408 wide, 1.2 apart in
 each net (six pairs on a 64x64 bank, four on a 32x46 bank), which join the banks' M4 supply pins and
-reach the top's M6 and M8 straps through stacks that fill the width of the M8 strap. In run P10 the banks' straps were 0.12 wide
-with stacks of two cut rows, about 14 ohm a stack, and the banks read 63 mV of drop.
+reach the top's M6 and M8 straps through stacks of up to six rows of cuts. In run P10 the banks' straps were 0.12 wide
+with stacks of two cut rows, about 14 ohm a stack, and the banks read 63 mV of drop. Stacks that filled the
+1.6 um width of the M8 strap (run P12) left M6 landing pads 1.57 um tall, against the 0.64 um that the M6
+rule on width allows (M6.W.2, 485 markers in sign-off run S5). Six rows give a pad 0.43 um tall.
 
 The M9 straps of each net are 10 apart, so a bump on a 40 um grid lands on a strap of its own net
 wherever the grid starts. The static drop of the top is limited to 1.5% of the supply (10.5 mV at
@@ -281,10 +283,14 @@ wherever the grid starts. The static drop of the top is limited to 1.5% of the s
      - 10.4 mV, 1.48%
      - 9.4 mV, 1.35%
      - a collector bank's clock buffer (VDD), a feeder bank's clock buffer (VSS)
+   * - as above, with bank stacks of six cut rows (grid of run P13, estimate G3)
+     - 10.3 mV, 1.47%
+     - 9.4 mV, 1.35%
+     - the same places
 
-The last two rows come from OpenROAD's analyzer on the placed and routed cells of run P10 with the grid
-laid again, the same layer resistances and sources as sign-off, and the instance powers of S4 (runs G1
-and G2 in the run records). They are estimates, and the last grid leaves only 0.1 mV of margin on VDD. Of the 585.2 mW, the 64 banks take 449 mW, the eight tiles
+The last three rows come from OpenROAD's analyzer on the placed and routed cells of run P10 with the grid
+laid again, the same layer resistances and sources as sign-off, and the instance powers of S4 (runs G1,
+G2 and G3 in the run records). They are estimates, and the last grid leaves only 0.1 mV of margin on VDD. Of the 585.2 mW, the 64 banks take 449 mW, the eight tiles
 91 mW and the top's own cells 45 mW.
 
 Clock plan

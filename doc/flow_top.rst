@@ -84,7 +84,25 @@ platform's list of cells not to use. A ``BUFx2`` holds about 12 ps at FF, and ru
 them for 2,946 endpoints. On the placement of P10 the freed cells took 3,380 for 3,119 endpoints.
 Every repair of the top keeps its port buffers (``-skip_buffer_removal``), because buffer removal took
 the port buffer of ``scan_in[6]`` in run P10, and every ``repair_design`` of the top works to 60% of
-the slew limit, because extraction read up to 551 ps against 320 ps at SS in P10.
+the slew limit, because extraction read up to 551 ps against 320 ps at SS in P10. From run P13 on,
+``repair_design`` also puts repeaters on every wire longer than 150 um. An unbuffered wire of L um costs
+about 0.0028 L\ :sup:`2` ps at SS on the platform's signal layers, and in run P12 a ``tile_set`` bit
+crossed about 480 um of the top behind one ``BUFx4``. The tile's view counts neither the resistance of
+that wire nor the load of the tile's own wire behind the pin, so the top met the path and flat timing
+missed it by 127.9 ps.
+
+Hold is repaired for both modes in one pass. The scan enable and scan inputs are released from case
+analysis for it, and their maximum input delays, which are set for the 10 ns shift cycle, are set to
+zero for the repair alone, because the repair adds no hold buffer on a path that fails setup. In run
+P12 that left the register block's scan enables 30.8 ps short at the clock stage, and sign-off read
+shift hold of -47.0 ps at SS. The SDC is read again after the repair. Setup is repaired with 30 ps to
+spare and hold with 15 ps, because in P12 the read register lost 79 ps and the register port's hold
+14 ps between the global-route estimate and extraction.
+
+Ports are buffered in the global placement stage with the scan ports released from case analysis,
+because ``buffer_ports`` skips inputs under case analysis and left ``scan_en`` and the 16 ``scan_in``
+ports of run P12 without a buffer. The stage then fails if any port other than ``clk`` (and inputs that
+nothing reads) does not meet exactly one buffer.
 
 Routing
 -------

@@ -3,7 +3,7 @@
 # recovered level has a folder of its own, build/BLOCK/vt/, laid out like a build folder (final/,
 # views/, reports/, logs/), so that extract.tcl and views.tcl serve it unchanged.
 
-.PHONY: vt-tile
+.PHONY: vt-tile vt-top
 
 # $(call vt_tool,block,folder,step,command): run_tool for a build folder other than build/BLOCK
 define vt_tool
@@ -82,3 +82,62 @@ $(vt_tile_dir)/views/dfe_tile.v $(vt_tile_dir)/views/dfe_tile.spef: $(vt_tile_di
 $(vt_tile_final)/dfe_tile.def $(vt_tile_final)/dfe_tile.v: $(vt_tile_final)/dfe_tile.odb ;
 
 vt-tile: $(vt_tile_final)/dfe_tile.gds $(vt_tile_timing) $(vt_tile_dir)/reports/vt_mix_dfe_tile.txt $(vt_tile_views)
+
+# top
+# The closed top is timed and streamed with the recovered tile's views and GDS.
+vt_top_build := build/dfe_top
+vt_top_start := $(vt_top_build)/final/dfe_top.odb
+vt_top_dir := $(vt_top_build)/vt
+vt_top_final := $(vt_top_dir)/final
+vt_top_tile_views := $(vt_tile_dir)/views
+vt_top_tile_gds := $(vt_tile_final)/dfe_tile.gds
+vt_top_tile_timing := $(vt_top_tile_views)/dfe_tile_ss.lib $(vt_top_tile_views)/dfe_tile_ff.lib
+vt_top_openroad = env TILE_VIEWS=$(vt_top_tile_views) VT_START=$(vt_top_start) $(call block_openroad,dfe_top)
+
+# swaps, from the closed database and its SPEF
+$(vt_top_build)/vt.hash: $(FLOW_LIB) flow/dfe_top/setup.tcl flow/dfe_top/views.tcl flow/dfe_top/vt_setup.tcl flow/dfe_top/vt.tcl \
+		$(wildcard constraints/dfe_top.*.sdc) $(vt_top_tile_timing) $(vt_top_start) $(basename $(vt_top_start)).spef FORCE
+	$(call write_hash,threads $(dfe_top_threads))
+
+$(vt_top_final)/dfe_top.odb: $(vt_top_build)/vt.hash
+	$(call vt_tool,dfe_top,$(vt_top_build),vt,$(vt_top_openroad) flow/dfe_top/vt.tcl)
+
+# parasitics of the recovered database, from a session of their own
+$(vt_top_dir)/parasitics.hash: $(FLOW_LIB) flow/dfe_tile/extract.tcl $(vt_top_final)/dfe_top.odb FORCE
+	$(call write_hash,threads $(dfe_top_threads))
+
+$(vt_top_final)/dfe_top.spef: $(vt_top_dir)/parasitics.hash
+	$(call vt_tool,dfe_top,$(vt_top_dir),parasitics,env STAGE=final/dfe_top $(call block_openroad,dfe_top) flow/dfe_tile/extract.tcl)
+
+# setup at SS and hold at FF of each mode with those parasitics, against the closed masters on the same wires
+vt_top_timing := $(foreach mode,func shift,$(vt_top_dir)/reports/vt_$(mode)_corners.txt)
+
+$(vt_top_dir)/timing.hash: $(FLOW_LIB) flow/dfe_top/setup.tcl flow/dfe_top/views.tcl flow/dfe_top/vt_setup.tcl \
+		flow/dfe_top/vt_timing.tcl $(wildcard constraints/dfe_top.*.sdc) $(vt_top_tile_timing) $(basename $(vt_top_start)).v \
+		$(vt_top_final)/dfe_top.odb $(vt_top_final)/dfe_top.spef FORCE
+	$(call write_hash,threads $(dfe_top_threads))
+
+$(vt_top_timing): $(vt_top_dir)/reports/vt_%_corners.txt: $(vt_top_dir)/timing.hash
+	$(call vt_tool,dfe_top,$(vt_top_dir),timing_$*,env MODE=$* $(vt_top_openroad) flow/dfe_top/vt_timing.tcl)
+
+# Vt mix with the lower bound on RVT
+$(vt_top_dir)/reports/vt_mix_dfe_top.txt: tools/vt_mix.tcl $(vt_top_final)/dfe_top.odb
+	$(call vt_tool,dfe_top,$(vt_top_dir),vt_mix,env LEVEL=dfe_top VT_DB=$(vt_top_final)/dfe_top.odb \
+		CHECK_DIR=$(vt_top_dir)/reports RVT_MIN_PCT=35 $(call block_openroad,dfe_top) tools/vt_mix.tcl)
+
+# GDS, streamed as the top's gds stage does, with the recovered tile's
+vt_top_gds_inputs := $(abspath $(vt_top_tile_views)/dfe_tile.lef) $(vt_top_tile_gds) \
+	$(platform_dir)/lef/fakeregfile_64x64.lef $(platform_dir)/lef/fakeregfile_32x46.lef
+
+$(vt_top_dir)/gds.hash: flow/lib/stream_gds.py $(vt_top_final)/dfe_top.odb $(vt_top_gds_inputs) FORCE
+	$(write_hash)
+
+$(vt_top_final)/dfe_top.gds: $(vt_top_dir)/gds.hash
+	$(call vt_tool,dfe_top,$(vt_top_dir),gds,$(PYTHON_EXE) flow/lib/stream_gds.py --design dfe_top \
+		--def $(vt_top_final)/dfe_top.def --technology $(platform_dir)/KLayout/asap7.lyt \
+		--lef $(platform_dir)/lef/asap7_tech_1x_201209.lef $(addprefix --lef ,$(cell_lefs) $(filter %.lef,$(vt_top_gds_inputs))) \
+		$(addprefix --gds ,$(cell_gds) $(filter %.gds,$(vt_top_gds_inputs))) --allow-empty '$(dfe_top_gds_allow_empty)' --output $@)
+
+$(vt_top_final)/dfe_top.def $(vt_top_final)/dfe_top.v: $(vt_top_final)/dfe_top.odb ;
+
+vt-top: $(vt_top_final)/dfe_top.gds $(vt_top_timing) $(vt_top_dir)/reports/vt_mix_dfe_top.txt $(vt_top_final)/dfe_top.v

@@ -111,6 +111,7 @@ after_builds = { ! grep -qs FAILED $(verdict_dir)/build-*.verdict || { echo "not
 signoff_level = $(SIGNOFF) run signoff/$(1).toml --out build/signoff/$(1) -j $(THREADS) > $(verdict_dir)/signoff-$(1).out 2>&1; \
 	cat $(verdict_dir)/signoff-$(1).out; grep -q '^SIGNOFF PASS' $(verdict_dir)/signoff-$(1).out
 signoff_steps := build-tile build-views build-top signoff-dfe_tile signoff-dfe_top build-vt-tile signoff-dfe_tile_rvt \
+	build-vt-top signoff-dfe_top_rvt \
 	$(flat_steps) $(level_steps) $(vt_steps) \
 	selftest-flat selftest-level selftest-vt scan-sim-dfe_tile scan-sim-dfe_top fourstate gate-check
 
@@ -124,6 +125,8 @@ signoff:
 	$(call own_step,signoff-dfe_top,$(call signoff_level,dfe_top))
 	$(call own_step,build-vt-tile,$(after_builds) $(MAKE) --no-print-directory vt-tile)
 	$(call own_step,signoff-dfe_tile_rvt,$(call signoff_level,dfe_tile_rvt))
+	$(call own_step,build-vt-top,$(after_builds) $(MAKE) --no-print-directory vt-top)
+	$(call own_step,signoff-dfe_top_rvt,$(call signoff_level,dfe_top_rvt))
 	@$(MAKE) --no-print-directory -j1 $(flat_steps) $(level_steps) $(vt_steps) || true
 	$(call own_step,selftest-flat,$(MAKE) --no-print-directory flat-timing-selftest)
 	$(call own_step,selftest-level,$(MAKE) --no-print-directory level-report-selftest)

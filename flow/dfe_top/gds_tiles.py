@@ -49,4 +49,4 @@ if errors:
     for line in errors[:20]:
         print(f"gds_tiles: {line}")
     sys.exit(f"gds_tiles: FAIL, {len(errors)} differences between the top's {arguments.tile_name} and {arguments.tile}")
-print(f"gds_tiles: PASS, {placed} instances of {arguments.tile_name} with the {total} cells and {sum(tile_shapes.values())} shapes of {arguments.tile}")
+print(f"gds_tiles: PASS, {placed} instances of {arguments.tile_name} with the {total} instances and {sum(tile_shapes.values())} shapes of {arguments.tile}")

@@ -4,6 +4,32 @@ source flow/dfe_top/setup.tcl
 source flow/dfe_top/views.tcl
 source flow/dfe_top/scan.tcl
 
+# Every signal port but the clock must meet exactly one cell, a buffer, on its net, unless it is an input that
+# nothing reads. Run before scan stitching, which moves the scan_out ports onto the chains' last flops.
+proc check_port_buffers {clock_port} {
+  set missing {}
+  set checked 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] eq $clock_port} {
+      continue
+    }
+    incr checked
+    set net [$bterm getNet]
+    set cells [expr {$net eq "NULL" ? {} : [$net getITerms]}]
+    # an input that the design does not read has no load to buffer
+    if {[llength $cells] == 0 && [$bterm getIoType] eq "INPUT"} {
+      continue
+    }
+    if {[llength $cells] != 1 || ![string match BUF* [[[[lindex $cells 0] getInst] getMaster] getName]]} {
+      lappend missing [$bterm getName]
+    }
+  }
+  puts "port buffers: $checked ports checked, [llength $missing] without a buffer of their own"
+  if {[llength $missing]} {
+    fail "ports without a port buffer: [lrange $missing 0 39]"
+  }
+}
+
 read_top_libraries SS
 read_stage floorplan
 read_constraints $sdc_func

@@ -168,12 +168,14 @@ proc cell_group {name master} {
 # candidates: LVT and SLVT cells outside the clock tree that have an RVT twin
 set candidates {}
 set pins [dict create]
-foreach db_inst $own_cells {
-  set name [plain_name $db_inst]
-  if {[dict get $before $name] ni {L SL} || [dict exists $clock_tree $name] || [twin [$db_inst getMaster] R] eq "NULL"} {
+foreach inst [get_cells *] {
+  set name [get_full_name $inst]
+  if {![dict exists $before $name] || [dict get $before $name] ni {L SL} || [dict exists $clock_tree $name]} {
     continue
   }
-  set inst [sta::db_inst_to_sta $db_inst]
+  if {[twin [[sta::sta_to_db_inst $inst] getMaster] R] eq "NULL"} {
+    continue
+  }
   lappend candidates $inst
   dict set pins $inst [get_pins -of_objects $inst]
 }
