@@ -144,6 +144,9 @@ build/dfe_tile/views/dfe_tile.v build/dfe_tile/views/dfe_tile.spef: build/dfe_ti
 # the Vt recovery of the closed levels
 -include flow/vt.mk
 
+# hand-off views of the recovered block
+-include flow/handoff.mk
+
 # the project's own checks of the built levels, and the simulations of netlists
 -include tools/checks.mk
 -include tb/sim.mk

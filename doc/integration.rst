@@ -6,75 +6,166 @@ Tutuila-DFE is delivered to the chip as a hard block. The receive DSP places two
 Views
 -----
 
+``make handoff`` writes the views to ``build/handoff/`` from the Vt-recovered databases of both levels, the top's in ``build/dfe_top/vt/`` and the tile's in ``build/dfe_tile/vt/``, and builds those first if they are missing or out of date. ``HANDOFF_TOP`` and ``HANDOFF_TILE`` can name other folders with the same layout, and ``HANDOFF_RUN`` names the run. The views are build outputs and are not kept in the repository.
+
 .. list-table::
    :header-rows: 1
-   :widths: 22 28 50
+   :widths: 24 38 38
 
-   * - View
-     - Corners or modes
+   * - File
      - Contents
-   * - GDS
-     -
+     - Made by
+   * - ``dfe_top.gds``
      - the routed block with the eight tiles merged in
-   * - LEF
-     -
-     - outline with the notch, signal pins, supply pins on M9, obstructions
-   * - Liberty
-     - SS, TT and FF
-     - timing model of the ports, with the clock insertion delay in its arcs
-   * - Verilog netlist
-     -
-     - final netlist of the top and of ``dfe_tile``
-   * - SPEF
-     - SS and FF
-     - extracted parasitics of the top and of ``dfe_tile``
-   * - SDC
-     - ``func`` and ``shift``
-     - the block's own constraints for each mode
-   * - threshold voltage report
-     -
-     - the mix of RVT, LVT and SLVT cells in the tile and in the top
+     - the recovered top's stream, copied once the tile cell in it is found to hold exactly the instances and shapes of the recovered tile's GDS (``flow/dfe_top/gds_tiles.py``)
+   * - ``dfe_top.lef``
+     - outline, signal pins, supply pins on M9, obstructions on every layer but Pad over the die less the notch
+     - ``write_abstract_lef -bloat_occupied_layers`` in the SS session of ``flow/dfe_top/abstract.tcl``, with the obstructions cut to the die's polygon
+   * - ``dfe_top_ss.lib``, ``dfe_top_tt.lib``, ``dfe_top_ff.lib``
+     - timing model of the ports in mode ``func``, with the clock insertion delay in the arcs and on ``clk``
+     - ``write_timing_model`` in ``flow/dfe_top/abstract.tcl``, one session for each corner, with the recovered tile's view of that corner and the top's SPEF
+   * - ``dfe_top.v``, ``dfe_tile.v``
+     - final netlists of the top and of ``dfe_tile``, without fill, taps or other physical cells
+     - copied from each level's recovered database
+   * - ``dfe_top.spef``, ``dfe_tile.spef``
+     - OpenRCX parasitics of each level
+     - copied from each level's extraction
+   * - ``dfe_top.func.sdc``, ``dfe_top.shift.sdc``
+     - the block's constraints of each mode, self-contained
+     - ``flow/dfe_top/handoff_sdc.tcl``
+   * - ``vt_mix_dfe_top.txt``, ``vt_mix_dfe_tile.txt``
+     - cells and area of each threshold flavour in each partition
+     - ``tools/vt_mix.tcl`` on each level's recovered database, with the lower bound of 35% RVT (``HANDOFF_RVT_MIN_PCT``, 0 for a database that was not recovered)
+   * - ``MANIFEST.txt``
+     - size and SHA-256 of every view, the files it was made from with their SHA-256, the run, the commit and whether the checkout was clean
+     - ``flow/handoff_manifest.tcl``, which writes no manifest while any view is missing or empty
 
-The Makefile builds the views from a clean checkout (see Implementation flow). The Liberty views are written from constraints without a driving cell on ``clk``, so the chip's own clock driver is timed once, in the chip's analysis. The SRAM macros have a typical view only, so every timing figure that passes through a macro is an estimate.
+The platform has one set of extraction rules for every corner, so each level has one SPEF, which serves SS, TT and FF alike. A flat analysis reads ``dfe_top.spef`` for the top and ``dfe_tile.spef`` with ``-path`` for each of the eight tile instances.
+
+The Liberty views are written from the delivered functional SDC less the driving cell of ``clk``, because ``write_timing_model`` would add the driver's delay to every arc, and the chip's analysis times its own driver. In mode ``func`` the scan ports are held by case analysis or false paths, so the Liberty views do not time them. Mode ``shift`` is timed from ``dfe_top.shift.sdc`` with the netlists and SPEF.
+
+The mode files source ``constraints/dfe_top.ports.sdc`` and the sign-off command's clock arrival script, which finds the register nearest the mean clock arrival of the routed block at SS and FF. The delivered files have the ports file written in, the port delays taken from that register's clock pin by name (``-reference_pin``) and the clock propagated, so they read without any other file. Read in OpenSTA with the delivered netlist and SPEF of run P12, the functional file gave the setup slack of its sign-off run S5 (-77.1 ps, TNS -1,581.7 ps) exactly.
+
+The SRAM banks are the platform's ``fakeregfile_64x64`` and ``fakeregfile_32x46``. Their GDS cells are empty, and they have only a typical timing view, so every timing figure that passes through a bank is an estimate.
+
+The release's views are to be made from the release run, and its manifest names that run and commit. No hand-off of recovered databases has been made yet, because the top's Vt recovery has not run.
 
 Outline and pins
 ----------------
 
-The outline has an aspect ratio of 1.5 with the long side east-west. With the trial tile it is 453.6 by 302.4 um (see Floorplan, section Outline), and it is fixed at RTL freeze. The north-east corner, 30% of the width by 35% of the height, is left out of the block for the ADC calibration block. The block has no cells, wires or pins in the notch, and the chip places the ADC calibration block there. The block routes signals on M1 to M7 and its power mesh on M8 and M9 over its whole area, so the chip routes no signals across it.
+The outline has an aspect ratio of 1.5 with the long side east-west. It is 461.7 by 307.8 um, with the north-east corner of 138.51 by 107.73 um (30% of the width by 35% of the height) left out for the ADC calibration block (see Floorplan, section Outline). The LEF gives the bounding box as its size, so the chip must allow the ADC calibration block to overlap it in the notch, where the LEF has no obstruction and the block has no cells, wires or pins. The block routes signals on M1 to M7 and its power mesh on M8 and M9 over the rest of its area, so the chip routes no signals across it.
 
-.. list-table:: Pin sides
+.. list-table:: Pins by edge
    :header-rows: 1
-   :widths: 18 62 20
+   :widths: 14 50 10 26
 
    * - Edge
      - Ports
+     - Layer
      - Pins
    * - west
      - ``in_valid``, ``in_data``, in the north band beside the input logic
+     - M4
      - 601
    * - east
      - ``out_valid``, ``out_data``, below the notch
+     - M4
      - 201
    * - south
-     - ``clk`` at the centre, ``rst_n``, ``reg_*``, ``scan_*``
+     - ``clk`` at the centre, ``scan_en`` beside it, ``scan_in`` and ``scan_out`` under the tile columns, ``rst_n`` and ``reg_*`` under the east field
+     - M5
      - 118
    * - north and notch
      - none
+     -
      - 0
 
-The pin order along each edge and the pin layers are given in Floorplan, section Pins. The port budgets assume the FFE block adjacent to the west edge (380 ps input delay), the FEC across a channel from the east edge (470 ps output delay) and the register bridge and reset source on the south side (500 ps each way). Drivers and loads are given in Interface, section Ports.
+The pin order along each edge and the spans are given in Floorplan, section Pins, and the exact positions are those of the LEF.
 
-Supply
-------
+Port timing
+-----------
 
-The block has one VDD and one VSS. The chip feeds each rail from bumps on a 40 um grid that land on the block's M9 straps, which are its supply pins. The block's static drop of 2% per rail is counted from those M9 points to the cells and macros, so a bump at every grid point over the block is required. The drop in the bumps, the package and the chip's grid above M9 is outside that figure. The drop analysis assumes 1.5 mW for each of the 32 input banks and 0.8 mW for each of the 32 output banks (73.6 mW in all), and takes the logic's power from the workload run of the testbench at 1.0625 GHz.
+The block's constraints leave the chip's side of each port path the delays below, counted from the mean clock arrival at the block's registers. Every port but ``clk`` and ``scan_en`` is registered at the boundary.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - Ports
+     - Delay outside the block
+     - Driver or load assumed
+   * - ``in_*``
+     - input delay 380 ps, for the FFE block adjacent to the west edge
+     - BUFx2_ASAP7_75t_L
+   * - ``out_*``
+     - output delay 470 ps, for the channel to the FEC
+     - 10 fF
+   * - ``reg_*``, ``rst_n``
+     - input and output delay 500 ps, for the register bridge and the reset source
+     - BUFx2_ASAP7_75t_L, 5 fF
+   * - ``scan_*``
+     - input and output delay 3 ns, in mode ``shift`` only
+     - BUFx2_ASAP7_75t_L, 5 fF
+
+The minimum delay is 0 at every port, so hold at the boundary is met inside the block. The Liberty views carry the setup and hold arcs and the output delays that these budgets leave, and the chip's timing of the block should use them rather than the table.
 
 Clock
 -----
 
-``clk`` comes from the chip's clock distribution and enters at the centre of the south edge. The block's constraints drive it with a cell like ``BUFx4_ASAP7_75t_L``, and the chip's driver should be as strong. The block has no clock enable or second clock, and its clock gates are internal.
+``clk`` comes from the chip's clock distribution and enters at the centre of the south edge. The block's own constraints drive it with a ``BUFx4_ASAP7_75t_L``, and the chip's driver should be as strong. The block has no clock enable or second clock, and its clock gates are internal. In mode ``shift`` the clock runs at 10 ns.
 
-The port budgets count from the mean clock arrival at the block's port registers, so the chip must deliver ``clk`` to the pin early by the block's insertion delay. The chip's tree then clocks the block's port registers together with the registers of the FFE block, the FEC and the register bridge. The insertion delay at each corner is taken from the Liberty views, and no figure here replaces it. In mode ``shift`` the clock runs at 10 ns.
+The port budgets count from the mean clock arrival at the block's registers, so the chip must deliver ``clk`` to the pin early by the block's insertion delay. The chip's tree then clocks the block's registers together with those of the FFE block, the FEC and the register bridge. Each Liberty view gives the insertion delay on ``clk`` as ``min_clock_tree_path`` and ``max_clock_tree_path`` at its corner, and the hand-off writes the mean and spread of the arrivals at each corner to ``build/handoff/work/reports/handoff_CORNER_clock.txt``.
+
+.. list-table:: Mean clock arrival at the top's registers
+   :header-rows: 1
+
+   * - Corner
+     - Mean arrival
+     - Run
+   * - SS
+     - 576.2 ps, with the ``BUFx4_ASAP7_75t_L`` driver of the block's constraints
+     - P12, sign-off run S5 (before Vt recovery)
+   * - TT
+     - to be filled from the release run
+     -
+   * - FF
+     - to be filled from the release run
+     -
+
+In run P12 the arrivals at the top's registers spread over 109.2 ps at SS, and the port registers reach 54.7 ps ahead of the mean (see Known misses).
+
+Supply
+------
+
+The block has one VDD and one VSS. Their pins are the block's M9 straps, which run north-south over the whole die, 2.0 um wide, with the straps of each net 10 um apart and the two nets interleaved. The chip feeds each rail from bumps on a 40 um grid, so a bump lands on a strap of its own net wherever the grid starts, and a bump is required at every grid point over the block. The LEF leaves Pad free over the block for those connections. Below M9 the block carries its own grid: M8 straps at 10.8 um for each net over the whole die, which reach the tiles' M5 straps, the banks' grids and the top's M5 and M6 straps (see Floorplan, section Power grid).
+
+.. list-table:: Supply figures
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - Figure
+     - Value
+     - Run
+   * - power at the workload, TT
+     - 587.9 mW
+     - P12, S5
+   * - current in each rail at 0.7 V
+     - about 840 mA
+     - from the power of P12, S5
+   * - static drop of the top, limit 1.5%
+     - 1.34% on VDD, 1.38% on VSS (9.7 mV worst)
+     - P12, S5
+   * - static drop of the tile, limit 0.5%
+     - 0.120% at 11.4 mW
+     - T8, S3
+   * - power of one recovered tile
+     - 11.23 mW
+     - V1
+   * - power and drop of the recovered block
+     - to be filled from the release run
+     -
+
+The drop is counted from the M9 straps, each fed over its whole length, to the cells and macros. The drop in the bumps, the package and the chip's grid above M9 is outside that figure. The analysis assumes 1.5 mW for each of the 32 input banks and 0.8 mW for each of the 32 output banks (73.6 mW in all), and takes the logic's power from the workload run of the testbench at 1.0625 GHz.
 
 Reset
 -----
@@ -97,9 +188,80 @@ The firmware uses the port in three ways.
 Scan
 ----
 
-Each instance has 16 scan chains, ``scan_in[i]`` to ``scan_out[i]``. ``scan_en`` is not registered in the block and reaches every scan flop and every clock gate's test enable through a buffer tree. The chip must hold ``scan_en`` at 0 in functional operation. Shifting runs at 10 ns (100 MHz) with a budget of 3 ns on each scan port, timed in mode ``shift``. A capture clock at the shift period is covered by the functional timing. The SRAM macros are not in the chains, and the reset needs no test control because it is synchronous. Each chain holds one tile chain, about 1,720 flops by the trial synthesis of the tile, and a share of the top's registers.
+Each instance has 16 scan chains, ``scan_in[i]`` to ``scan_out[i]``. Chain i runs through chain i mod 2 of tile i div 2 and a share of the top's own flops. ``scan_en`` is not registered in the block and reaches every scan flop and every clock gate's test enable through a buffer tree. The chip must hold ``scan_en`` at 0 in functional operation. Shifting runs at 10 ns (100 MHz) with a budget of 3 ns on each scan port, timed in mode ``shift``. A capture clock at the shift period is covered by the functional timing. The SRAM banks are not in the chains, and the reset needs no test control because it is synchronous. Every scan flop has only an inverting output, so a chain inverts when its flops and inverters together are odd in number.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+   :widths: 40 34 26
+
+   * - Figure
+     - Value
+     - Run
+   * - flops in each top chain
+     - 2,106 to 2,108
+     - P12, scan shift simulation
+   * - flops in the tile's chains 0 and 1
+     - 1,725 and 1,726
+     - T8, scan shift simulation
+   * - chains that invert
+     - to be filled from the release run
+     -
+
+The Vt recovery swaps cells in place and leaves the chains as they are, so the release's chain lengths are expected to equal those of the closed databases.
 
 Instances
 ---------
 
 Both instances use the same views. Each is placed with its west edge against the FFE block of its quad TIA and with that TIA's ADC calibration block in its notch. An instance may be mirrored about the east-west axis (MX), which keeps the sample and decision edges and moves the notch and the south pins to the other side.
+
+Known misses
+------------
+
+The block is not signed off. The misses below are those of the last sign-off runs and the project's own checks, as listed in ``signoff/pending``. Run P12 is the closed top before Vt recovery, and the release run replaces these figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - Item
+     - Figure
+     - Run
+   * - setup at SS, mode ``func``
+     - -77.1 ps at the register block's read register, 63 endpoints
+     - P12, S5
+   * - hold at FF, mode ``func``
+     - -8.9 ps at ``reg_rdata`` port registers, 11 endpoints
+     - P12, S5
+   * - hold in mode ``shift``
+     - -47.0 ps at SS and -34.8 ps at FF, from ``scan_en`` to scan enables of the register block
+     - P12, S5
+   * - flat timing across the tiles, SS
+     - -127.9 ps from ``tile_set[310]_reg`` into ``u_tile_0``, which the Liberty of the tile does not show
+     - P12 with T8, own check
+   * - port registers from the mean clock arrival
+     - up to 54.7 ps ahead at SS, 29 of 863 over the 47.06 ps allowed, so the ports of those registers see that much skew against their budgets
+     - P12, S5
+   * - clock slew at TT
+     - 95.2 ps at ``collector_rst_n_reg/CLK``, 3 of 6,103 pins over 60 ps
+     - P12, S5
+   * - data slew at SS
+     - 3 pins over 320 ps, worst 434.8 ps
+     - P12, S5
+   * - port buffers
+     - the 16 ``scan_in`` ports drive the tiles' chains with no port buffer
+     - P12, S5
+   * - DRC
+     - 485 markers of the M6 maximum width at the bank grids' via stacks
+     - P12, S5
+   * - tile sign-off
+     - to be repeated on the current RTL of the register block
+     - S3
+   * - Vt mix of the top
+     - 12.9% RVT against the 35% that the recovery must reach; the recovered tile has 36.0%
+     - P12, V1
+   * - SRAM banks
+     - empty GDS cells and a typical timing view only
+     - every run
+   * - LEF outline
+     - the bounding box, with the notch shown only by the absence of obstructions
+     - every run

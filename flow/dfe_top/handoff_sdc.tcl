@@ -36,7 +36,7 @@ proc resolve {file} {
     if {[regexp {^\s*source\s+(.+)$} $line -> argument]} {
       set path [subst [string map [list {[info script]} [list $file]] $argument]]
       if {$path eq $signoff_library} {
-        lappend lines "# the routed block's own clock tree" "set_propagated_clock \[all_clocks\]"
+        lappend lines "# clock tree of the routed block" "set_propagated_clock \[all_clocks\]"
       } else {
         lappend lines "# $path" {*}[resolve $path]
       }
