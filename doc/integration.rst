@@ -126,11 +126,11 @@ The port budgets count from the mean clock arrival at the block's registers, so 
      - 576.2 ps, with the ``BUFx4_ASAP7_75t_L`` driver of the block's constraints
      - P12, sign-off run S5 (before Vt recovery)
    * - TT
-     - to be filled from the release run
-     -
+     - 440.3 ps
+     - P12, sign-off run S5 (before Vt recovery)
    * - FF
-     - to be filled from the release run
-     -
+     - 362.1 ps
+     - P12, sign-off run S5 (before Vt recovery)
 
 In run P12 the arrivals at the top's registers spread over 109.2 ps at SS, and the port registers reach 54.7 ps ahead of the mean (see Known misses).
 
