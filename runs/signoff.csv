@@ -13,6 +13,20 @@ dfe_tile,setup_slack_ns,0.01513
 dfe_tile,synth_cells,35804
 dfe_tile,timed_endpoints,17395
 dfe_tile,wire_length_um,226017
+dfe_tile_rvt,bench_cycles,5651
+dfe_tile_rvt,bench_lane_symbols_per_clock,25
+dfe_tile_rvt,cell_area_um2,4928.1
+dfe_tile_rvt,core_area_um2,7757.03
+dfe_tile_rvt,die_area_um2,8142.17
+dfe_tile_rvt,excepted_endpoints,0
+dfe_tile_rvt,exceptions,1
+dfe_tile_rvt,hold_slack_ns,0.01379
+dfe_tile_rvt,period_ns,0.9411
+dfe_tile_rvt,power_mw,11.2293
+dfe_tile_rvt,setup_slack_ns,0.015532
+dfe_tile_rvt,synth_cells,35804
+dfe_tile_rvt,timed_endpoints,17395
+dfe_tile_rvt,wire_length_um,226017
 dfe_top,bench_cycles,5651
 dfe_top,bench_lane_symbols_per_clock,25
 dfe_top,cell_area_um2,6560.85
