@@ -102,7 +102,8 @@ spare and hold with 15 ps, because in P12 the read register lost 79 ps and the r
 Ports are buffered in the global placement stage with the scan ports released from case analysis,
 because ``buffer_ports`` skips inputs under case analysis and left ``scan_en`` and the 16 ``scan_in``
 ports of run P12 without a buffer. The stage then fails if any port other than ``clk`` (and inputs that
-nothing reads) does not meet exactly one buffer.
+nothing reads) does not meet exactly one buffer. On P12's global placement database the check failed
+as it should, naming ``scan_en`` and the 16 ``scan_in`` ports.
 
 Routing
 -------
@@ -181,3 +182,83 @@ without violations after 48 iterations of the detailed router. Extracted, it mis
 at the read register of the register block and hold by 8.9 ps at the ``reg_rdata`` port registers, and
 its flops spread over 109 ps at SS. About 100 clock pins exceed 60 ps of slew on the lowest nets of
 the builder's H-tree (run C1). The run records give its sign-off run and ECO.
+
+Vt recovery
+-----------
+
+The top is closed with LVT cells, RVT hold buffers and a few SLVT cells. At least 35% of its own cells
+must then be RVT, with SLVT still within 25%, as in the tile. The recovery is an ECO on the closed
+database in ``build/dfe_top/final/``, timed with the recovered tile's views from
+``build/dfe_tile/vt/views/``, and it follows the tile's method (see the implementation flow, section
+Vt recovery). Tiles and banks are blocks and are not counted. ``make vt-top`` builds the recovered
+tile's views if they are missing, runs the steps below at the top's thread count and writes the
+recovered top to ``build/dfe_top/vt/``. The settings are in ``flow/dfe_top/vt_setup.tcl``.
+
+=======================  ===========================================================================
+step                     result
+=======================  ===========================================================================
+swaps                    ``build/dfe_top/vt/final/``: database, DEF and netlist, with
+                         ``vt_batches.txt`` and ``vt_cells.txt`` in ``build/dfe_top/reports/``
+extraction               ``build/dfe_top/vt/final/dfe_top.spef``
+timing                   ``build/dfe_top/vt/reports/vt_func_corners.txt`` and
+                         ``vt_shift_corners.txt``, with ``vt_func_compare.txt`` and
+                         ``vt_shift_compare.txt``
+Vt mix                   ``build/dfe_top/vt/reports/vt_mix_dfe_top.txt``, with the lower bound of
+                         35% RVT
+GDS                      ``build/dfe_top/vt/final/dfe_top.gds``, with the recovered tile's GDS
+=======================  ===========================================================================
+
+Every LVT and SLVT cell outside the clock tree is a candidate. Clock buffers, delay buffers and clock
+gates keep their flavour. The candidates are swapped in batches of 2,500, each time those with the
+most setup slack at SS. The closed top misses setup and hold, so the limits are set per endpoint. An
+endpoint that had at least 10 ps of setup slack at SS, or of hold slack at FF, must keep 10 ps, and
+any other endpoint must keep its own slack. Hold is judged with ``scan_en`` and ``scan_in*``
+released, as in the tile. Slew is judged at the pins of the batch's nets and of the nets one cell
+further on, against 95% of the Liberty limit (304 ps at SS). A pin that was already above that on the
+closed top (984 pins with the scan inputs released, clock pins among them) counts only if its slew
+rises.
+
+A member on a failing path, or driving a net whose slew rose, goes back first. Then the members near
+those paths go back: the loads on the paths' nets, and the drivers of the side inputs of the paths'
+cells, because a cell's output slew is the worst over all of its inputs. A swap can move a path by as
+little as 0.02 ps, and such a change is judged like any other. If a failing check still names no
+member, the rest of the batch goes back untried and the next batch is half as large, down to 100
+cells. The swaps stop at 36%, as in the tile.
+
+``flow/dfe_top/vt_timing.tcl`` times each mode in a session of its own on the recovered extraction.
+It then gives every cell its master from the closed netlist and times the mode again on the same
+wires. It fails where an endpoint falls below 10 ps or below its closed slack, whichever is lower, or
+where more pins exceed the slew or capacitance limit than on the closed top.
+``signoff/dfe_top_rvt.toml`` signs off the recovered top with the recovered tile's views and GDS. Its
+``[frozen]`` table starts from the closed database and keeps ports, logic, clock tree, placement,
+pins, outline and the wires of M1 to M7.
+
+Where the RVT comes from
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis flattens the top, so most of its cells are named by number. For the count each such cell
+takes the module of the nearest named register or cell across nets of up to 32 pins. The hold buffers
+are RVT already and make up 8.5% of the top's cells. The other 23 points come from 10,438 swaps, 6,270
+of them in the feeder, which holds nearly half of the top's cells. The ties and nearly all of the scan
+and reset distribution go in the first batch, because they have no timed path in mode ``func``. The
+collector and the register block follow in the order of their slack. The last batch of run V2 reached
+cells with 301 ps of setup slack, so every cell with less slack stays LVT, among them the register
+block's read path and most port buffers.
+
+============================  ======  ==========  =========
+group                         cells   RVT before  RVT after
+============================  ======  ==========  =========
+feeder logic                  15,985  546         5,948
+feeder registers              4,027   25          893
+collector logic               9,625   437         2,379
+collector registers           1,256   33          327
+register block logic          2,652   441         1,020
+register block registers      818     33          184
+other logic                   106     13          29
+port buffers                  876     0           110
+scan and reset paths          864     97          795
+tie cells                     384     0           378
+hold buffers                  3,836   3,834       3,834
+clock tree                    4,788   382         382
+total                         45,217  5,841       16,279
+============================  ======  ==========  =========

@@ -217,16 +217,21 @@ proc failing_paths {slacks margin start} {
     # 0.01 ps absorbs the rounding of incremental timing
     if {$slack < $limit - 0.01} {
       lappend failing $path_end
+      if {[llength $failing] <= 3} {
+        puts [format "vt: %s at %.2f ps, below its limit of %.2f ps" $name $slack $limit]
+      }
     }
   }
   return $failing
 }
 
 # The instances of every failing path that are in the batch, and apart from them the batch's loads
-# on the nets of those paths, whose input capacitance can slow the path's drivers.
+# on the nets of those paths, whose input capacitance can slow the path's drivers, and the batch's
+# drivers of the side inputs of the path's cells, because a cell's output slew is the worst over all
+# of its inputs.
 proc path_members {paths members} {
   set on_path [dict create]
-  set loads [dict create]
+  set near [dict create]
   foreach path_end $paths {
     foreach path [list [$path_end path] [$path_end target_clk_path]] {
       if {$path eq "NULL"} {
@@ -235,22 +240,30 @@ proc path_members {paths members} {
       foreach pin [$path pins] {
         set pin_name [get_full_name $pin]
         set inst_name [file dirname $pin_name]
-        if {$inst_name ne "." && [dict exists $members $inst_name]} {
-          dict set on_path $inst_name 1
-        }
-        if {[get_property $pin direction] ne "output"} {
+        if {$inst_name eq "."} {
           continue
         }
-        foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==input"] {
-          set load_name [file dirname [get_full_name $load]]
-          if {[dict exists $members $load_name]} {
-            dict set loads $load_name 1
+        if {[dict exists $members $inst_name]} {
+          dict set on_path $inst_name 1
+        }
+        if {[get_property $pin direction] eq "output"} {
+          set others [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction==input"]
+        } else {
+          set others {}
+          foreach input [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "direction==input"] {
+            lappend others {*}[get_pins -quiet -of_objects [get_nets -quiet -of_objects $input] -filter "direction==output"]
+          }
+        }
+        foreach other $others {
+          set other_name [file dirname [get_full_name $other]]
+          if {[dict exists $members $other_name]} {
+            dict set near $other_name 1
           }
         }
       }
     }
   }
-  return [list [dict keys $on_path] [dict keys $loads]]
+  return [list [dict keys $on_path] [dict keys $near]]
 }
 
 # The pins that a batch can move: every pin on the nets of its members, and on the nets that the
@@ -276,9 +289,9 @@ proc batch_pins {members} {
   return [dict keys $found]
 }
 
-# The batch's drivers of every net with a pin above the slew ceiling, and apart from them the batch's
-# other cells on those nets. A pin that was above the ceiling on the closed top, such as a clock pin,
-# counts only if its slew rose.
+# The batch's drivers of every net with a pin above the slew ceiling and of the inputs of that net's
+# driver, and apart from them the batch's other cells on those nets. A pin that was above the ceiling
+# on the closed top, such as a clock pin, counts only if its slew rose.
 proc slew_members {pins ceiling members} {
   global slew_start
   set drivers [dict create]
@@ -295,14 +308,26 @@ proc slew_members {pins ceiling members} {
     }
     set worst [expr {max($worst, $slew)}]
     foreach other [get_pins -of_objects [get_nets -of_objects $pin]] {
-      set name [file dirname [get_full_name $other]]
-      if {![dict exists $members $name]} {
+      set other_name [file dirname [get_full_name $other]]
+      if {[get_property $other direction] ne "output"} {
+        if {[dict exists $members $other_name]} {
+          dict set loads $other_name 1
+        }
         continue
       }
-      if {[get_property $other direction] eq "output"} {
-        dict set drivers $name 1
-      } else {
-        dict set loads $name 1
+      if {[dict exists $members $other_name]} {
+        dict set drivers $other_name 1
+      }
+      if {$other_name eq "."} {
+        continue
+      }
+      foreach input [get_pins -quiet -of_objects [get_cells -of_objects $other] -filter "direction==input"] {
+        foreach upstream [get_pins -quiet -of_objects [get_nets -quiet -of_objects $input] -filter "direction==output"] {
+          set upstream_name [file dirname [get_full_name $upstream]]
+          if {[dict exists $members $upstream_name]} {
+            dict set drivers $upstream_name 1
+          }
+        }
       }
     }
   }
@@ -311,19 +336,24 @@ proc slew_members {pins ceiling members} {
 
 # Setup is judged at SS with the scan inputs held low, as in mode func. Hold and slew are judged with
 # them released, which adds the hold checks and the scan enable nets of mode shift to those of mode
-# func, because neither depends on the period. Setup in mode shift has over 8 ns of slack and is
+# func, because neither depends on the period. Setup in mode shift has about 4 ns of slack and is
 # judged after extraction.
 proc judge {members pins} {
   global setup_scene hold_scene vt_setup_margin vt_hold_margin setup_start hold_start slew_ceiling scan_ports
   set setup [sta::time_sta_ui [sta::worst_slack_scene $setup_scene max]]
   set failing [failing_paths [endpoint_slacks max SS $vt_setup_margin] $vt_setup_margin $setup_start]
+  lassign [path_members $failing $members] on_path loads
+  set count [llength $failing]
+
+  # path ends do not outlive a change of the case analysis
   unset_case_analysis $scan_ports
   set hold [sta::time_sta_ui [sta::worst_slack_scene $hold_scene min]]
-  lappend failing {*}[failing_paths [endpoint_slacks min FF $vt_hold_margin] $vt_hold_margin $hold_start]
-  lassign [path_members $failing $members] on_path loads
+  set failing [failing_paths [endpoint_slacks min FF $vt_hold_margin] $vt_hold_margin $hold_start]
+  lassign [path_members $failing $members] hold_on_path hold_loads
+  incr count [llength $failing]
   lassign [slew_members $pins $slew_ceiling $members] slew drivers slew_loads
   set_case_analysis 0 $scan_ports
-  return [list $setup $hold $slew [llength $failing] [concat $on_path $drivers] [concat $loads $slew_loads]]
+  return [list $setup $hold $slew $count [concat $on_path $hold_on_path $drivers] [concat $loads $hold_loads $slew_loads]]
 }
 
 # timing of the closed top
@@ -354,8 +384,10 @@ puts [format "vt: closed top setup %.1f ps with %d endpoints below %s ps, hold %
 # swaps
 # Each batch takes the candidates with the most setup slack at that moment. A batch member on a path
 # that falls below its limit, or driving a net whose slew rises above the ceiling, is swapped back
-# and never tried again. If no member is found there, the members that load those nets go back, and
-# then the whole rest of the batch.
+# and never tried again. If no member is found there, the members near those paths and nets go back.
+# If none is found there either, the whole rest of the batch goes back untried, and the batches are
+# halved down to 100 cells until one passes, so that one unseen cause does not shut out a whole batch.
+set batch_limit $vt_batch_size
 set settled [dict create]
 set report [open $report_dir/vt_batches.txt w]
 set batch 0
@@ -375,7 +407,7 @@ while {$rvt < $rvt_needed} {
     puts [format "vt: no candidate is left with %s ps of setup slack, RVT stops at %.1f%%" $vt_setup_margin [expr {100.0 * $rvt / $total}]]
     break
   }
-  set ranked [lrange [lsort -real -decreasing -index 0 $ranked] 0 [expr {min($vt_batch_size, $rvt_needed - $rvt) - 1}]]
+  set ranked [lrange [lsort -real -decreasing -index 0 $ranked] 0 [expr {min($batch_limit, $rvt_needed - $rvt) - 1}]]
   set lowest [lindex $ranked end 0]
 
   set members [dict create]
@@ -392,35 +424,51 @@ while {$rvt < $rvt_needed} {
   set swapped [dict size $members]
 
   set undone 0
+  set retry 0
   while {1} {
     lassign [judge $members $pins_near] setup hold slew failing on_path loads
     if {!$failing && $slew == 0.0} {
       break
     }
     set back [lsort -unique $on_path]
+    set kind "on the paths"
     if {![llength $back]} {
       set back [lsort -unique $loads]
+      set kind "near the paths"
     }
     if {![llength $back]} {
       if {![dict size $members]} {
         fail [format "%d paths below their limits and slew %.1f ps with every swap of batch %d undone" $failing $slew $batch]
       }
       set back [dict keys $members]
+      set kind "left"
+      set retry [expr {$batch_limit > 100}]
     }
+    puts [format "vt: batch %d has %d paths below their limits and slew %.1f ps, %d members %s go back" $batch $failing $slew [llength $back] $kind]
     foreach name $back {
       lassign [dict get $members $name] inst db_inst master
       $db_inst swapMaster $master
-      dict set settled $inst 1
+      if {!$retry} {
+        dict set settled $inst 1
+      }
       dict unset members $name
       incr undone
     }
+    if {$retry} {
+      break
+    }
+  }
+  if {$retry} {
+    set batch_limit [expr {max(100, $batch_limit / 2)}]
+  } else {
+    set batch_limit [expr {min($vt_batch_size, 2 * $batch_limit)}]
   }
   dict for {name member} $members {
     dict set settled [lindex $member 0] 1
   }
   incr rvt [dict size $members]
-  set line [format "vt batch %d: %d swapped down to %.1f ps of slack, %d undone, setup %.1f ps, hold %.1f ps, RVT %d (%.1f%%)" \
-    $batch $swapped $lowest $undone $setup $hold $rvt [expr {100.0 * $rvt / $total}]]
+  set line [format "vt batch %d: %d swapped down to %.1f ps of slack, %d undone, setup %.1f ps, hold %.1f ps, RVT %d (%.1f%%)%s" \
+    $batch $swapped $lowest $undone $setup $hold $rvt [expr {100.0 * $rvt / $total}] [expr {$retry ? ", returned untried" : ""}]]
   puts $line
   puts $report $line
   flush $report
