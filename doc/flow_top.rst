@@ -215,8 +215,7 @@ endpoint that had at least 10 ps of setup slack at SS, or of hold slack at FF, m
 any other endpoint must keep its own slack. Hold is judged with ``scan_en`` and ``scan_in*``
 released, as in the tile. Slew is judged at the pins of the batch's nets and of the nets one cell
 further on, against 95% of the Liberty limit (304 ps at SS). A pin that was already above that on the
-closed top (984 pins with the scan inputs released, clock pins among them) counts only if its slew
-rises.
+closed top (984 pins with the scan inputs released) counts only if its slew rises.
 
 A member on a failing path, or driving a net whose slew rose, goes back first. Then the members near
 those paths go back: the loads on the paths' nets, and the drivers of the side inputs of the paths'
@@ -240,7 +239,7 @@ Synthesis flattens the top, so most of its cells are named by number. For the co
 takes the module of the nearest named register or cell across nets of up to 32 pins. The hold buffers
 are RVT already and make up 8.5% of the top's cells. The other 23 points come from 10,438 swaps, 6,270
 of them in the feeder, which holds nearly half of the top's cells. The ties and nearly all of the scan
-and reset distribution go in the first batch, because they have no timed path in mode ``func``. The
+and reset distribution rank first, because they have no timed path in mode ``func``. The
 collector and the register block follow in the order of their slack. The last batch of run V2 reached
 cells with 301 ps of setup slack, so every cell with less slack stays LVT, among them the register
 block's read path and most port buffers.
@@ -262,3 +261,43 @@ hold buffers                  3,836   3,834       3,834
 clock tree                    4,788   382         382
 total                         45,217  5,841       16,279
 ============================  ======  ==========  =========
+
+Run V2
+~~~~~~
+
+Run V2 recovered the closed top of run P12 with the tile views of run V1, in 9 batches and 41 minutes
+at 3 threads. It swapped 10,418 LVT and 20 SLVT cells to RVT and undid 290 swaps for timing or slew.
+Batches 3 and 5 went back untried, because a pin above the slew ceiling had no batch member on its
+net or at the inputs of its driver, and the halved batches that followed passed. 206,492 fill cells
+took the flavour of their new neighbours. The extraction of V2 differs from that of P12 only in the
+masters of the swapped cells, so no wire changed. Every endpoint keeps its limit in both modes, and
+the worst endpoints of P12 stay where they were:
+
+::
+
+  vt_func setup SS -77.0 ps (closed -77.1 ps), hold FF -5.6 ps (closed -8.9 ps)
+  vt_shift setup SS 3953.6 ps (closed 4534.4 ps), hold FF -31.5 ps (closed -35.6 ps)
+
+==========================  ===========================  ===========================
+figure                      P12 (closed)                 V2 (recovered)
+==========================  ===========================  ===========================
+cells                       45,217                       45,217
+LVT                         39,102 (86.5%)               28,684 (63.4%)
+SLVT                        274 (0.6%)                   254 (0.6%)
+RVT                         5,841 (12.9%)                16,279 (36.0%)
+RVT area                    747.1 um2 (11.4%)            2,081.7 um2 (31.7%)
+``func`` setup at SS        -77.1 ps, TNS -1,581.7 ps    -77.0 ps, TNS -1,573.2 ps
+``func`` hold at FF         -8.9 ps, TNS -38.7 ps        -5.6 ps, TNS -9.5 ps
+``shift`` setup at SS       +4,534.4 ps                  +3,953.6 ps
+``shift`` hold at FF        -35.6 ps, TNS -224.9 ps      -31.5 ps, TNS -150.6 ps
+pins over the slew limit    3, worst 434.8 ps            3, worst 434.8 ps
+==========================  ===========================  ===========================
+
+The closed figures are those of P12 timed with the tile views of V1. The three pins over the slew
+limit are the same data pins in both (``place14018/A``, ``place14017/A`` and
+``u_reg_block.shadow[73]_reg/D``). Hold improved at the ``reg_rdata`` port registers, whose data paths
+now hold RVT cells, and by about 4 ps at the scan enable pins of the register block, whose
+distribution is now RVT. The worst hold endpoint of mode ``func`` is now
+``u_reg_block.address[9]_reg``, at -5.6 ps as on P12. ``vt_timing.tcl`` failed as it should on a copy
+of V2 in which one ``OA222x2`` on the worst setup path was RVT, at -115.5 ps against the closed
+-77.1 ps. The sign-off of V2 with ``signoff/dfe_top_rvt.toml`` was not run.
