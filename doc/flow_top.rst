@@ -183,6 +183,22 @@ at the read register of the register block and hold by 8.9 ps at the ``reg_rdata
 its flops spread over 109 ps at SS. About 100 clock pins exceed 60 ps of slew on the lowest nets of
 the builder's H-tree (run C1). The run records give its sign-off run and ECO.
 
+Run P13 added the repeaters on long wires, the hold repair of both modes, the larger margins, the
+buffered scan ports and the bounded bank stacks. It routed without violations in 12 iterations of the
+detailed router (1 h 08 min at 12 threads, against 2 h 17 min and 48 iterations for P12), and reads
+setup -1.9 ps at the read register and hold -4.8 ps at scan inputs of the collector after extraction.
+Its flops spread over 90.6 ps at SS and its port registers lie within -28.2 to +13.1 ps of the mean.
+
+==================  ================  ================  ==========  ==========  ========
+stage (run P13)     setup SS (ps)     hold FF (ps)      overflow    markers     cells
+==================  ================  ================  ==========  ==========  ========
+placement           +17.7, TNS 0                                                35,945
+clock               -32.1, TNS -42    +11.9, TNS 0                              45,035
+global route        -5.5, TNS -5.5    +15.0, TNS 0      0                       46,319
+detailed route                                                      0           46,319
+final (extracted)   -1.9, TNS -4.5    -4.8, TNS -8.0                            46,319
+==================  ================  ================  ==========  ==========  ========
+
 Vt recovery
 -----------
 
