@@ -2,15 +2,17 @@ include = "signoff/dfe_top.limits.toml"
 design = "design.json"
 patience = 6
 
-# the tile's views and GDS; a run may name a saved copy with -D tile_views=FOLDER -D tile_gds=FILE
+# the top's final folder and the tile's views and GDS; a run may name other copies with -D final=FOLDER
+# -D tile_views=FOLDER -D tile_gds=FILE
 [vars]
+final = "build/dfe_top/final"
 tile_views = "build/dfe_tile/views"
 tile_gds = "build/dfe_tile/final/dfe_tile.gds"
 
 [files]
 synth = "build/dfe_top/synth/dfe_top.v"
-odb = "build/dfe_top/final/dfe_top.odb"
-gds = "build/dfe_top/final/dfe_top.gds"
+odb = "$final/dfe_top.odb"
+gds = "$final/dfe_top.gds"
 
 [[mode]]
 name = "func"
