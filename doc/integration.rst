@@ -123,16 +123,16 @@ The port budgets count from the mean clock arrival at the block's registers, so 
      - Mean arrival
      - Run
    * - SS
-     - 576.2 ps, with the ``BUFx4_ASAP7_75t_L`` driver of the block's constraints
-     - P12, sign-off run S5 (before Vt recovery)
+     - 573.9 ps, with the ``BUFx4_ASAP7_75t_L`` driver of the block's constraints
+     - P13, sign-off run S8 (before Vt recovery)
    * - TT
-     - 440.3 ps
-     - P12, sign-off run S5 (before Vt recovery)
+     - 433.7 ps
+     - P13, sign-off run S8 (before Vt recovery)
    * - FF
-     - 362.1 ps
-     - P12, sign-off run S5 (before Vt recovery)
+     - 353.4 ps
+     - P13, sign-off run S8 (before Vt recovery)
 
-In run P12 the arrivals at the top's registers spread over 109.2 ps at SS, and the port registers reach 54.7 ps ahead of the mean (see Known misses).
+In run P13 the arrivals at the top's registers spread over 90.6 ps at SS, and the port registers lie within 28.2 ps of the mean at SS, 20.2 ps at TT and 17.1 ps at FF (sign-off run S8).
 
 Supply
 ------
@@ -148,13 +148,13 @@ The block has one VDD and one VSS. Their pins are the block's M9 straps, which r
      - Run
    * - power at the workload, TT
      - 587.9 mW
-     - P12, S5
+     - P13, S8
    * - current in each rail at 0.7 V
      - about 840 mA
-     - from the power of P12, S5
+     - from the power of P13, S8
    * - static drop of the top, limit 1.5%
-     - 1.34% on VDD, 1.38% on VSS (9.7 mV worst)
-     - P12, S5
+     - 1.435% on VDD, 1.342% on VSS (10.0 mV worst)
+     - P13, S8
    * - static drop of the tile, limit 0.5%
      - 0.120% at 11.4 mW
      - T8, S3
@@ -199,7 +199,7 @@ Each instance has 16 scan chains, ``scan_in[i]`` to ``scan_out[i]``. Chain i run
      - Run
    * - flops in each top chain
      - 2,106 to 2,108
-     - P12, scan shift simulation
+     - P12 and P13, scan shift simulation
    * - flops in the tile's chains 0 and 1
      - 1,725 and 1,726
      - T8, scan shift simulation
@@ -217,7 +217,7 @@ Both instances use the same views. Each is placed with its west edge against the
 Known misses
 ------------
 
-The block is not signed off. The misses below are those of the last sign-off runs and the project's own checks, as listed in ``signoff/pending``. Run P12 is the closed top before Vt recovery, and the release run replaces these figures.
+The block is not signed off. The misses below are those of the last sign-off runs and the project's own checks, as listed in ``signoff/pending``. Run P13 is the closed top before Vt recovery, and the release run replaces these figures.
 
 .. list-table::
    :header-rows: 1
@@ -227,38 +227,20 @@ The block is not signed off. The misses below are those of the last sign-off run
      - Figure
      - Run
    * - setup at SS, mode ``func``
-     - -77.1 ps at the register block's read register, 63 endpoints
-     - P12, S5
-   * - hold at FF, mode ``func``
-     - -8.9 ps at ``reg_rdata`` port registers, 11 endpoints
-     - P12, S5
-   * - hold in mode ``shift``
-     - -47.0 ps at SS and -34.8 ps at FF, from ``scan_en`` to scan enables of the register block
-     - P12, S5
+     - -1.9 ps at the register block's read register, 4 endpoints
+     - P13, S8
+   * - hold at FF, modes ``func`` and ``shift``
+     - -4.8 ps at scan inputs of the collector's rotator, 3 endpoints
+     - P13, S8
    * - flat timing across the tiles, SS
-     - -127.9 ps from ``tile_set[310]_reg`` into ``u_tile_0``, which the Liberty of the tile does not show
-     - P12 with T8, own check
-   * - port registers from the mean clock arrival
-     - up to 54.7 ps ahead at SS, 29 of 863 over the 47.06 ps allowed, so the ports of those registers see that much skew against their budgets
-     - P12, S5
-   * - clock slew at TT
-     - 95.2 ps at ``collector_rst_n_reg/CLK``, 3 of 6,103 pins over 60 ps
-     - P12, S5
-   * - data slew at SS
-     - 3 pins over 320 ps, worst 434.8 ps
-     - P12, S5
-   * - port buffers
-     - the 16 ``scan_in`` ports drive the tiles' chains with no port buffer
-     - P12, S5
-   * - DRC
-     - 485 markers of the M6 maximum width at the bank grids' via stacks
-     - P12, S5
-   * - tile sign-off
-     - to be repeated on the current RTL of the register block
-     - S3
+     - -5.4 ps from ``frame_start_reg`` into a tile's engine clock gate enable, 7 endpoints
+     - P13 with T8, own check
+   * - data slew
+     - 9 pins over 320 ps at SS, worst 339.3 ps, on the scan enable's tree
+     - P13, S8
    * - Vt mix of the top
-     - 12.9% RVT against the 35% that the recovery must reach; the recovered tile has 36.0%
-     - P12, V1
+     - 16.8% RVT closed; the recovered top of run V3 has 36.0% and is not signed off
+     - P13, V3
    * - SRAM banks
      - empty GDS cells and a typical timing view only
      - every run
