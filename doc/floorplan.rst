@@ -287,8 +287,12 @@ wherever the grid starts. The static drop of the top is limited to 1.5% of the s
      - 10.3 mV, 1.47%
      - 9.4 mV, 1.35%
      - the same places
+   * - the grid of run P13, as signed off in S8
+     - 10.0 mV, 1.435%
+     - 9.4 mV, 1.342%
+     - collector bank 7 (VDD), a feeder bank's clock buffer (VSS)
 
-The last three rows come from OpenROAD's analyzer on the placed and routed cells of run P10 with the grid
+The three estimated rows come from OpenROAD's analyzer on the placed and routed cells of run P10 with the grid
 laid again, the same layer resistances and sources as sign-off, and the instance powers of S4 (runs G1,
 G2 and G3 in the run records). They are estimates, and the last grid leaves only 0.1 mV of margin on VDD. Of the 585.2 mW, the 64 banks take 449 mW, the eight tiles
 91 mW and the top's own cells 45 mW.
