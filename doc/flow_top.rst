@@ -125,9 +125,11 @@ The ECO stage reads the routed database with its own extraction in each corner a
 and hold as the earlier stages do. Cells that the repair leaves alone are locked while the new and
 resized cells are legalized. Only the nets of new, resized and moved cells lose their wires. The
 incremental global route then routes those nets and may end over capacity in a few edges, which the
-detailed router resolves. Every other net keeps its detailed route, the clock tree's among them. A
-pin of an untouched net can be left without an access point (``DRT-1231``), and its net is then routed
-again as well, for up to three rounds.
+detailed router resolves. A pin of an untouched net can be left without an access point
+(``DRT-1231``), and its net is then routed again as well, for up to three rounds. In runs E2 and E3
+the detailed router nevertheless worked over the whole die, with as many markers after its first pass
+as a full route, so the ECO costs about as much time as routing the top again and does not keep the
+other nets' wires as intended.
 
 Results
 -------
