@@ -42,7 +42,7 @@ Closed: `dfe_tile` and its Vt recovery, each signed off in its own runs (SIGNOFF
 
 Open, with every miss of the last sign-off runs in signoff/pending:
 - The top is not signed off. S8 on run P13 ended in SIGNOFF FAIL with 26 checks passed, among them DRC, LVS, routing, the drop, power (587.9 mW), equivalence, RTL, levels, gatesim, bench and mutants. Clocks failed only on its pending row (every clock item passed), which no longer matched anything and is removed. Slack and electrical stay open with the items below.
-- Setup misses by 1.9 ps at SS (4 endpoints) at the register block's read register, whose path from the registered address decode crosses the east field. Hold misses by 4.8 ps at FF (3 endpoints) at scan inputs of the collector's rotator behind register block flops clocked 56 ps earlier. Nine pins on the scan enable's tree exceed the 320 ps slew limit by up to 19.3 ps. The ECO stage on P13's routed database (run E3) repaired all three by estimate (setup +9.3 ps, hold +15.0 ps, 514 buffers for slew) and removed the wires of 5,573 nets, but its detailed router again worked on the whole die (36,609 markers after the first pass) and had not finished when this README was written, so the ECO has no routed result and the final stage keeps the routed database.
+- Setup misses by 1.9 ps at SS (4 endpoints) at the register block's read register, whose path from the registered address decode crosses the east field. Hold misses by 4.8 ps at FF (3 endpoints) at scan inputs of the collector's rotator behind register block flops clocked 56 ps earlier. Nine pins on the scan enable's tree exceed the 320 ps slew limit by up to 19.3 ps. The ECO stage on P13's routed database (run E3) repaired all three by estimate (setup +9.3 ps, hold +15.0 ps, 514 buffers for slew) and removed the wires of 5,573 nets, but its detailed router worked on the whole die again (36,609 markers after the first pass, 0 after 2 h 30 min), and extracted it read setup -21.2 ps at the same read register with hold met (+7.7 ps) and the scan enable's slew worse. It is not adopted, and the final stage keeps the routed database (issue 9, class 7).
 - The top's own logic is 46,319 cells routed (4,172 clock buffers, 4,913 hold buffers) against the 36,000 that the issue sets for it (sign-off's size check counts the synthesized netlist, 33,806 cells, and passes). The block is about 357,000 cells against the customer's estimate of about 186,000 (tile 38,810 against 21,000, within its 42,000 ceiling).
 - Flat timing misses by 5.4 ps at SS into a tile's clock gate enable and by 4.8 ps of hold at FF (the top's own hold miss).
 - The banks' clocks still run in every cycle. Gating them would cut about two thirds of the banks' 449 mW and widen the drop's margin, and it is not done.
