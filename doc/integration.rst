@@ -217,7 +217,7 @@ Both instances use the same views. Each is placed with its west edge against the
 Known misses
 ------------
 
-The closed top of run E4 is signed off (run S9, SIGNOFF PASS) and so are the closed and recovered tile (runs S6, S7 and R1). The recovered top of run V4, from which the views are made, is signed off with its own configuration (run R2, SIGNOFF PASS: setup +9.7 ps at SS, hold +5.2 ps at FF, no slew miss, drop 1.435% on VDD), but the release bars have not been applied to it. Flat timing of the recovered levels together passes at SS and FF in both modes (setup +3.9 ps, hold +5.2 ps). The items below remain.
+The closed top of run E4 is signed off (run S9, SIGNOFF PASS) and so are the closed and recovered tile (runs S6, S7 and R1). The recovered top of run V4, from which the views are made, is signed off with its own configuration (run R2, SIGNOFF PASS: setup +9.7 ps at SS, hold +5.2 ps at FF, no slew miss, drop 1.435% on VDD), and it passed the release bars (run R4, SIGNOFF PASS, 31 checks). Flat timing of the recovered levels together passes at SS and FF in both modes (setup +3.9 ps, hold +5.2 ps). The items below remain.
 
 .. list-table::
    :header-rows: 1
@@ -226,9 +226,6 @@ The closed top of run E4 is signed off (run S9, SIGNOFF PASS) and so are the clo
    * - Item
      - Figure
      - Run
-   * - release bars on the recovered top
-     - ``signoff run --release`` on ``signoff/dfe_top_rvt.toml`` stopped for time with no verdict
-     - R3
    * - cells of the top's own logic
      - 46,382 routed (4,172 clock buffers, 4,932 hold buffers) against the 36,000 planned; the synthesized netlist has 33,806
      - E4

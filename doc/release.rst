@@ -4,16 +4,17 @@ Release notes
 Release 1.0
 -----------
 
-Release 1.0 of Tutuila-DFE is the commit that last changed this note. Its design, flow and figures are
-those of commit 0875e44: the frozen RTL with the register block's two later changes (design review,
-rows L1 and L2), the tile of run T8 and its Vt recovery V1, the top of run P13 with the two-stage ECO of
-run E4 and its Vt recovery V4, and the hand-off views of run H2. The run records (Runs, section Records) give
-every figure below with its run.
+Release 1.0 of Tutuila-DFE is the commit that records run R4, the release bars on the recovered top, which
+ran from commit ca0f1f6; the release commit changes only documents, run records and the pending list
+against it. Its design, flow and figures are those of commit 0875e44: the frozen RTL with the register
+block's two later changes (design review, rows L1 and L2), the tile of run T8 and its Vt recovery V1, the
+top of run P13 with the two-stage ECO of run E4 and its Vt recovery V4, and the hand-off views of run H2.
+The run records (Runs, section Records) give every figure below with its run. Later commits on the main
+line may change the flow (see the README); they do not change the release's databases or figures.
 
-The release is incomplete in one respect that the statement of work names: ``signoff run --release`` was
-run on the recovered tile's configuration (run R1, SIGNOFF PASS), and on the recovered top's it was
-started after the top's sign-off run R2 had written the record that the release bars compare with (run
-R3), and stopped for time after 51 minutes with no verdict, the 15 checks that had ended all passing.
+``signoff run --release`` passed on the recovered configuration of each level: the tile's (run R1) and the
+top's (run R4, after the top's sign-off run R2 had written the record that the release bars compare with;
+an earlier attempt, R3, was stopped for time with no verdict).
 
 Verdicts
 --------
@@ -41,7 +42,7 @@ Verdicts
    * - ``dfe_top``, recovered
      - run V4 on E4
      - ``signoff/dfe_top_rvt.toml``
-     - SIGNOFF PASS, 30 checks, with ``--record`` (R2); ``--release`` stopped with no verdict (R3)
+     - SIGNOFF PASS, 30 checks, with ``--record`` (R2); SIGNOFF PASS, 31 checks, with ``--release`` (R4)
 
 Vt mix of each partition after recovery (the project's Vt check, bound 35% RVT and 25% SLVT):
 
@@ -78,8 +79,6 @@ Open items
 
 Each item is listed in the README with its figure and in the run records with its run.
 
-- The release bars (``signoff run --release``) on the recovered top's configuration,
-  ``signoff/dfe_top_rvt.toml``, gave no verdict: run R3 was stopped for time after 51 minutes.
 - ``make signoff`` has not been run end to end from a clean checkout on an empty build folder. Its steps
   were run one by one: the closed levels from the saved databases of runs T8 and P13 with the ECO of run E4,
   the recoveries V1 and V4, the sign-off runs S6, S7, S9, R1 and R2, flat timing, the level reports, the Vt
@@ -90,8 +89,8 @@ Each item is listed in the README with its figure and in the run records with it
 - The banks' clocks run in every cycle. Gating them was not done; the drop on VDD is 1.435% against 1.5%.
 - The SRAM banks are the platform's register-file stand-ins, with empty GDS cells and a typical timing view
   only, so every timing figure through a bank is an estimate.
-- The tile's sign-off reads its DRC deck on 36 of its 100 windows, which signoff draws, and 64 of its
-  11,189 RTL compare points rest on 20,000 random cycles rather than a proof.
+- Sign-off reads its DRC deck on the windows that it draws: 36 of the tile's 100 and 292 of the die's
+  1,457. In the tile, 64 of its 11,189 RTL compare points rest on 20,000 random cycles rather than a proof.
 - The LMS counters' saturation is tested only by a run of 5.4 million clocks outside the bench list.
 - Three mutants of the tile survive sign-off's mutation check; each changes only a clock gate's enable, and
   the engine clock gate check (``make gate-check``) catches them.

@@ -10,7 +10,7 @@ The picture shows the routed top of run E4 (run P13 with the two-stage ECO): the
 
 ## Targets and results
 
-This README's figures and its lists of what is closed and open stand as of the commit that last changed this file. The tile's signed-off figures come from run T8 (built by the flow of commit 8503a6f, figures of commit 4376d6e) and its sign-off run S6 (SIGNOFF PASS on the current RTL); its Vt recovery V1 is signed off in S7 and passed the release bars in R1. The top's figures come from run E4 (run P13 of the RTL of commit 722902d and the flow of commits f49ac47 and 6f128e5, with the ECO stages of commit 4abfe8f, built at 12 threads with the tile of T8) and its sign-off run S9 (SIGNOFF PASS); its Vt recovery V4 (commit 0875e44) has sign-off run R2 (SIGNOFF PASS), and the hand-off views of run H2 come from V4 and V1. Earlier runs (P10 to P13, S4, S5, S8, E1 to E3, C1, G1 to G3, V2, V3, H1) are described in runs/index.rst. The release note is doc/release.rst.
+This README's figures and its lists of what is closed and open stand as of the commit that last changed this file. The tile's signed-off figures come from run T8 (built by the flow of commit 8503a6f, figures of commit 4376d6e) and its sign-off run S6 (SIGNOFF PASS on the current RTL); its Vt recovery V1 is signed off in S7 and passed the release bars in R1. The top's figures come from run E4 (run P13 of the RTL of commit 722902d and the flow of commits f49ac47 and 6f128e5, with the ECO stages of commit 4abfe8f, built at 12 threads with the tile of T8) and its sign-off run S9 (SIGNOFF PASS); its Vt recovery V4 (commit 0875e44) has sign-off run R2 (SIGNOFF PASS) and passed the release bars in run R4, and the hand-off views of run H2 come from V4 and V1. Earlier runs (P10 to P13, S4, S5, S8, E1 to E3, C1, G1 to G3, V2, V3, H1) are described in runs/index.rst. The release note is doc/release.rst.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -35,17 +35,16 @@ This README's figures and its lists of what is closed and open stand as of the c
 | Tile utilization | 60% at start | core sized at 60%, 64.0% routed | T8 |
 | Static IR drop | 0.5% in the tile, 1.5% in the top | tile 0.120% at 11.4 mW; top 1.435% on VDD and 1.342% on VSS (10.0 mV worst), with each tile at the 11.4 mW of its own run; 587.9 mW | S6; E4, S9 ir check |
 | Vt mix | SLVT at most 25%, then 35% RVT by ECO | closed: tile 2.3% SLVT, 5.3% RVT; top 0.7% SLVT, 16.9% RVT. Recovered: tile 36.0% RVT, 2.3% SLVT; top 36.0% RVT, 0.6% SLVT | T8, E4, V1, V4 |
-| Recovered levels | sign-off passes on the recovered database of every level | tile SIGNOFF PASS (S7, and R1 with `--release`); top SIGNOFF PASS (R2, 30 checks, with `[frozen]` against the closed top: setup +9.7 ps, hold +5.2 ps, drop 1.435%, 586.3 mW); `--release` stopped for time with no verdict (R3) | S7, R1, R2 |
+| Recovered levels | sign-off passes on the recovered database of every level | tile SIGNOFF PASS (S7, and R1 with `--release`); top SIGNOFF PASS (R2, 30 checks, with `[frozen]` against the closed top: setup +9.7 ps, hold +5.2 ps, drop 1.435%, 586.3 mW, and R4 with `--release`, 31 checks) | S7, R1, R2, R4 |
 
 ## What is closed and what is open
 
-Closed: both levels, closed and recovered, each signed off in its own runs (SIGNOFF PASS: S6 on the closed tile of T8 on the current RTL, S7 on the recovered tile and R1, the release bars on it; S9 on the closed top of run E4, R2 on the recovered top of run V4), the specification (doc/), the reference model and testbench, the RTL at full size with `TILE_ENGINES` = 4 and its freeze, constraints for modes `func` and `shift` at both levels, the make flow from RTL to GDS at both levels with the top's ECO in two stages (slew and hold on the routed wires, then setup by Vt swaps that change no wire), flat timing across the hierarchy at SS and FF in both modes on the closed and on the recovered levels, the Vt recovery of both levels (36.0% RVT in each partition, the tile's SLVT 2.3% and the top's 0.6%), the hand-off views from the recovered databases (`make handoff`, run H2), the scan shift simulation of the recovered netlists, the project's own checks and simulations, and CI.
+Closed: both levels, closed and recovered, each signed off in its own runs (SIGNOFF PASS: S6 on the closed tile of T8 on the current RTL, S7 on the recovered tile and R1, the release bars on it; S9 on the closed top of run E4, R2 on the recovered top of run V4 and R4, the release bars on it), the specification (doc/), the reference model and testbench, the RTL at full size with `TILE_ENGINES` = 4 and its freeze, constraints for modes `func` and `shift` at both levels, the make flow from RTL to GDS at both levels with the top's ECO in two stages (slew and hold on the routed wires, then setup by Vt swaps that change no wire), flat timing across the hierarchy at SS and FF in both modes on the closed and on the recovered levels, the Vt recovery of both levels (36.0% RVT in each partition, the tile's SLVT 2.3% and the top's 0.6%), the hand-off views from the recovered databases (`make handoff`, run H2), the scan shift simulation of the recovered netlists, the project's own checks and simulations, and CI.
 
 Open, each with a row of its own in signoff/pending where it is a target of the issues (no sign-off check fails):
 - The top's own logic is 46,382 cells routed (4,172 clock buffers, 4,932 hold buffers) against the 36,000 that issue 9 sets for it (sign-off's size check counts the synthesized netlist, 33,806 cells, and passes). The block is about 357,000 cells against the customer's estimate of about 186,000 (tile 38,810 against 21,000, within its 42,000 ceiling).
 - The banks' clocks still run in every cycle. Gating them would cut about two thirds of the banks' 449 mW and widen the drop's margin, and it is not done.
-- The release bars (`signoff run --release`) on the recovered top's configuration (`signoff/dfe_top_rvt.toml`) were started (run R3) and stopped for time after 51 minutes with no verdict, 15 checks passed by then, so release 1.0 (doc/release.rst) lacks the top's release verdict.
-- The tile's sign-off reads its DRC deck on 36 of its 100 windows, which signoff draws, and 64 of its 11,189 RTL compare points (pre-sum registers) rest on 20,000 random cycles rather than a proof.
+- Sign-off reads its DRC deck on the windows that it draws: 36 of the tile's 100 and 292 of the die's 1,457 (S6, S9, R2, R4). In the tile, 64 of its 11,189 RTL compare points (pre-sum registers) rest on 20,000 random cycles rather than a proof.
 - The LMS counters' saturation is tested only by a run of 5.4 million clocks that is too long for the bench list (see doc/verification.rst).
 - Three mutants of the tile survive sign-off's mutation check. Each changes only the enable of a clock gate and no port, and the bench may not reach inside the design. The engine clock gate check (`make gate-check`, in CI), a checker bound into every tile, failed on each of them applied by hand to a copy of the RTL (the second in three runs of an earlier build of the check), and its self-test applies the first.
 - The scan shift simulation uses copies of the kit's cell models that drive flop outputs in the nonblocking region, and Verilator simulates two states (doc/own_sims.rst).
