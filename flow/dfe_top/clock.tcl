@@ -4,6 +4,7 @@ source flow/dfe_top/backend.tcl
 source flow/dfe_top/views.tcl
 source flow/lib/scan.tcl
 source flow/dfe_top/clock_taps.tcl
+source flow/dfe_top/scan_leaves.tcl
 
 # setup is repaired at SS and hold at FF in one session
 read_top_libraries {SS FF}
@@ -68,6 +69,15 @@ estimate_parasitics -placement
 report_clock_tree clock_built
 report_clock_groups clock_built
 report_corner_timing clock_built
+
+# The scan chains, stitched by location before the tree existed, are ordered by clock leaf (scan_leaves.tcl).
+set restitch [restitch_chains_by_leaf $scan_chains 2]
+puts "scan chains ordered by leaf: $restitch"
+if {[tcl::mathop::+ {*}[dict get $restitch lengths]] != [flop_count]} {
+  fail "scan chains hold [tcl::mathop::+ {*}[dict get $restitch lengths]] of [flop_count] top flops after ordering by leaf"
+}
+detailed_placement
+estimate_parasitics -placement
 
 # timing repair
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal

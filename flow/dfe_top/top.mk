@@ -12,7 +12,7 @@ dfe_top_floorplan_inputs := flow/dfe_top/views.tcl flow/dfe_top/pdn.tcl $(dfe_to
 dfe_top_global_place_inputs := flow/dfe_top/views.tcl flow/dfe_top/scan.tcl $(dfe_top_tile_ss)
 dfe_top_place_inputs := flow/dfe_top/backend.tcl flow/dfe_top/views.tcl $(dfe_top_tile_ss)
 dfe_top_route_inputs := flow/dfe_top/backend.tcl
-dfe_top_clock_inputs := flow/dfe_top/backend.tcl flow/dfe_top/views.tcl flow/dfe_top/clock_taps.tcl $(dfe_top_tile_ss) $(dfe_top_tile_ff)
+dfe_top_clock_inputs := flow/dfe_top/backend.tcl flow/dfe_top/views.tcl flow/dfe_top/clock_taps.tcl flow/dfe_top/scan_leaves.tcl $(dfe_top_tile_ss) $(dfe_top_tile_ff)
 dfe_top_global_route_inputs := flow/dfe_top/backend.tcl flow/dfe_top/views.tcl $(dfe_top_tile_ss) $(dfe_top_tile_ff)
 dfe_top_eco_inputs := flow/dfe_top/backend.tcl flow/dfe_top/views.tcl $(dfe_top_tile_ss) $(dfe_top_tile_ff)
 
