@@ -100,6 +100,18 @@ shift hold of -47.0 ps at SS. The SDC is read again after the repair. Setup is r
 spare and hold with 15 ps, because in P12 the read register lost 79 ps and the register port's hold
 14 ps between the global-route estimate and extraction.
 
+The scan chains are stitched by location after global placement, before any clock leaf exists, so a hop
+between two top flops often joins two leaves whose arrivals differ by tens of ps. On the routed top of run
+E4, 3,181 of the 6,053 hops between top flops crossed leaves and 2,404 of them carried hold buffers (2,536
+of its 4,955), against 28 of the 2,872 hops within one leaf (``tools/cell_census.tcl``). From commit
+85966e4 on, the clock stage orders each chain by leaf once the tree, its leaf balance and the tile and
+bank chains are built and before timing repair (``flow/dfe_top/scan_leaves.tcl``): each chain keeps its
+flops and so its length, its tile segment and its ports; its leaves follow each other in the order of
+their members' mean position along the old chain, and a leaf's members keep their old order. Repeaters
+that served only a scan hop are removed. On P13's placement (trial K1) the hops across leaves fell from
+3,212 to 1,082 and the clock stage's hold buffers from 4,372 to 2,925. Run P14 is the first top built
+with it.
+
 Ports are buffered in the global placement stage with the scan ports released from case analysis,
 because ``buffer_ports`` skips inputs under case analysis and left ``scan_en`` and the 16 ``scan_in``
 ports of run P12 without a buffer. The stage then fails if any port other than ``clk`` (and inputs that
