@@ -63,11 +63,13 @@ Sign-off run
 
 ``make signoff`` runs these steps in this order:
 
-#. ``make final BLOCK=dfe_tile``, ``make views BLOCK=dfe_tile`` and ``make final BLOCK=dfe_top``,
-#. ``signoff run signoff/dfe_tile.toml --out build/signoff/dfe_tile``, then the same for ``dfe_top``,
+#. the builds, one after another at their pinned thread counts: ``make final BLOCK=dfe_tile``, ``make views BLOCK=dfe_tile``, ``make final BLOCK=dfe_top``, ``make vt-tile`` and ``make vt-top``,
+#. the four sign-off runs side by side, each at ``SIGNOFF_JOBS`` jobs (4 unless given) and into a folder of its own: ``signoff run signoff/LEVEL.toml --out build/signoff/LEVEL`` for ``dfe_tile``, ``dfe_top``, ``dfe_tile_rvt`` and ``dfe_top_rvt``,
 #. the four flat timing sessions, the level reports of both levels at SS and FF, and the Vt mix of both partitions,
 #. the three self-tests below,
-#. the simulations ``make scan-sim`` and ``make fourstate``.
+#. the simulations ``make scan-sim`` of both levels and ``make fourstate``, and the engine clock gate check ``make gate-check``.
+
+Earlier, the sign-off runs ran one after another between the builds. One after another they take about five and a half hours (the top's closed and recovered runs took 124, 112 and 92 minutes at 8, 6 and 13 jobs in runs S9, R2 and R4, the tile's 33 to 78 minutes in S6, S7 and R1), which with the builds is longer than a working session. The background runs write their logs and verdicts as the other steps do (``tools/own_step.sh``). A structure test of the target with ``MAKE=true`` and a stand-in for the sign-off command that failed one level showed the four runs started together, the failing level marked ``FAILED`` and the target exiting non-zero.
 
 Every step runs even when an earlier one failed, except that a build step is not started after a failed build, because it would rebuild the failed stage. Such a step counts as failed. A sign-off step passes only on ``SIGNOFF PASS``, so an open item fails it. The target exits non-zero when any step failed. Stages are rebuilt when their inputs differ from the last build, so a run from a fresh checkout builds every level, and a run on a current build tree repeats only the checks.
 
