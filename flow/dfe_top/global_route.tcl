@@ -27,8 +27,24 @@ repair_design -slew_margin $slew_margin -max_wire_length $max_wire_length
 incremental_placement $report_dir/congestion_repair_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
-repair_hold_both_modes $hold_margin
+report_corner_timing global_route_setup
+# The hold repair judges a new buffer's delay at FF, the corner that it repairs, against the setup slack at SS,
+# where the buffer is slower: in run P14 (first attempt) setup went from +30.1 ps after the setup repair to
+# -84.6 ps after the hold repair, through HB4xp67 cells of 144 and 186 ps at SS on the read-address path of the
+# write rotator. The hold repair here keeps the setup slack that the buffer would take at SS, which is about
+# 0.75 of its delay at FF more than the repair reckons, by a setup margin of its own.
+set hold_setup_margin 80
+set scan_inputs [get_ports {scan_en scan_in*}]
+unset_case_analysis $scan_inputs
+set_input_delay {*}[at_mean_arrival clk] -max 0 $scan_inputs
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
+read_constraints $sdc_func
 incremental_placement $report_dir/congestion_repair_timing.rpt
+estimate_parasitics -global_routing
+report_corner_timing global_route_hold
+# what legalization and the hold buffers still took from setup is repaired once more
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+incremental_placement $report_dir/congestion_repair_timing_2.rpt
 estimate_parasitics -global_routing
 
 # antennas
