@@ -112,6 +112,13 @@ that served only a scan hop are removed. On P13's placement (trial K1) the hops 
 3,212 to 1,082 and the clock stage's hold buffers from 4,372 to 2,925. Run P14 is the first top built
 with it.
 
+At global route the hold repair runs with a setup margin of its own (80 ps), and setup is repaired once
+more after it. In run P14's first global route the setup repair had reached +30.1 ps, and the hold repair
+and legalization took it to -84.6 ps through ``HB4xp67`` cells of up to 186 ps at SS that it had put in
+front of functional loads, where it judges a buffer's delay at FF. With the margin, setup read -36.5 ps
+after the hold repair (one of those cells came back all the same), and +30.4 ps after the second setup
+repair, with hold at +9.7 ps at FF.
+
 Ports are buffered in the global placement stage with the scan ports released from case analysis,
 because ``buffer_ports`` skips inputs under case analysis and left ``scan_en`` and the 16 ``scan_in``
 ports of run P12 without a buffer. The stage then fails if any port other than ``clk`` (and inputs that
