@@ -5,7 +5,7 @@ Release 1.0
 -----------
 
 Release 1.0 of Tutuila-DFE is the commit that records run R4, the release bars on the recovered top, which
-ran from commit ca0f1f6; the release commit changes only documents, run records and the pending list
+ran from commit ca0f1f6 (commit 0234c80, tagged ``release-1.0``); the release commit changes only documents, run records and the pending list
 against it. Its design, flow and figures are those of commit 0875e44: the frozen RTL with the register
 block's two later changes (design review, rows L1 and L2), the tile of run T8 and its Vt recovery V1, the
 top of run P13 with the two-stage ECO of run E4 and its Vt recovery V4, and the hand-off views of run H2.
