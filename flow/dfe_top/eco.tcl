@@ -33,7 +33,15 @@ source $platform_dir/setRC.tcl
 
 # The global routes are loaded from the database's guides before the repair starts. A fresh session
 # that starts an incremental route without them hands the resizer planar routes with no layers,
-# which reach one pin of a changed net, and repair stops with RSZ-0074.
+# which reach one pin of a changed net, and repair stops with RSZ-0074. The first round's database
+# keeps guides that no longer reach every pin of a net that the round changed (RSZ-0074 on net15725
+# in the first attempt of run E5's second round), so a later round routes every net globally again
+# first. The detailed routes stay as they are.
+if {$eco_input ne "route"} {
+  if {[catch {global_route -allow_congestion -congestion_report_file $report_dir/congestion_${eco_output}_guides.rpt} message]} {
+    fail "global route for the estimates: $message"
+  }
+}
 estimate_parasitics -global_routing
 
 # timing with the routed database's parasitics, extracted in a session of their own (make rules
