@@ -3,21 +3,8 @@ source flow/dfe_top/setup.tcl
 source flow/dfe_top/backend.tcl
 source flow/dfe_top/views.tcl
 
-# The ECO runs in two rounds, each a stage of its own: the first (this script, stage eco) on the routed database
-# against its extraction, the second (flow/dfe_top/eco2.tcl, stage eco2) on the first round's database against
-# the first round's own extraction, because the nets that a round changes are timed on estimates until they are
-# routed and extracted. In run P14 the first round rebuilt a scan enable net for slew that read 273.6 ps by its
-# estimate and 326.6 ps once extracted, over the kit's 320 ps. A round that finds nothing to repair routes
-# nothing and writes its database as it read it.
-if {![info exists eco_input]} {
-  set eco_input route
-}
-if {![info exists eco_output]} {
-  set eco_output eco
-}
-
 read_top_libraries {SS FF}
-read_stage $eco_input
+read_stage route
 set_routing_layers -signal $signal_min_layer-$max_layer -clock $clock_min_layer-$max_layer
 
 # The incremental route needs the capacities of the global route stage. Without them it ended in congestion
@@ -33,23 +20,15 @@ source $platform_dir/setRC.tcl
 
 # The global routes are loaded from the database's guides before the repair starts. A fresh session
 # that starts an incremental route without them hands the resizer planar routes with no layers,
-# which reach one pin of a changed net, and repair stops with RSZ-0074. The first round's database
-# keeps guides that no longer reach every pin of a net that the round changed (RSZ-0074 on net15725
-# in the first attempt of run E5's second round), so a later round routes every net globally again
-# first. The detailed routes stay as they are.
-if {$eco_input ne "route"} {
-  if {[catch {global_route -allow_congestion -congestion_report_file $report_dir/congestion_${eco_output}_guides.rpt} message]} {
-    fail "global route for the estimates: $message"
-  }
-}
+# which reach one pin of a changed net, and repair stops with RSZ-0074.
 estimate_parasitics -global_routing
 
-# timing with the routed database's parasitics, extracted in a session of their own (make rules
-# build/dfe_top/route.spef and build/dfe_top/eco.spef), because extraction rewrites the wires in memory
+# timing with the routed database's parasitics, extracted in a session of their own (make rule
+# build/dfe_top/route.spef), because extraction rewrites the wires in memory
 foreach corner {SS FF} {
-  read_spef -corner $corner $build_dir/$eco_input.spef
+  read_spef -corner $corner $build_dir/route.spef
 }
-report_corner_timing ${eco_output}_before
+report_corner_timing eco_before
 
 # repair
 # The ECO mends the routed database's last misses and changes as few nets as it can, because every net
@@ -69,11 +48,14 @@ set eco_slew_limit 290
 set eco_hold_margin 5
 # A hold miss that the repair leaves (RSZ-0064) gets this delay cell ahead of its endpoint.
 set eco_hold_cell HB1xp67_ASAP7_75t_R
-# The nets that the repair changes are timed on global-route estimates, which read low against the extraction:
-# on P14's first-round database, the 781 input pins over 200 ps extracted read on average 1.20 times their
-# global-route estimate (up to 1.85; 28 of them over 1.44), and the net named above read 1.19 times its
-# estimate. During the slew repair the layers' resistance and capacitance therefore count this factor more.
-# Only the nets that the repair changes are estimated, so every other net keeps its extracted parasitics.
+# The nets that the repair changes are timed on global-route estimates, which read low against the extraction.
+# In run P14 the repair rebuilt a net of the scan enable's tree (ten clock gate enables over about 110 um) to
+# 273.6 ps by its estimate, and once routed and extracted it read 326.6 ps, over the kit's 320 ps (sign-off run
+# S10). On that database the 781 input pins over 200 ps extracted read on average 1.20 times their global-route
+# estimate (up to 1.85; 28 of them over 1.44). During the slew repair the layers' resistance and capacitance
+# therefore count this factor more. Only the nets that the repair changes are estimated, so every other net
+# keeps its extracted parasitics. With it the repair of the same routed database (run E5) put 60 buffers where it
+# had put 45, and its extraction read no pin over 290 ps (that net 249.5 ps).
 set eco_estimate_scale 1.2
 
 # the platform's layer RC with resistance and capacitance scaled, for the estimates of changed nets
@@ -137,7 +119,7 @@ proc mend_hold {cell} {
     set x [ord::dbu_to_microns [$box xMin]]
     set y [ord::dbu_to_microns [$box yMin]]
     insert_buffer -buffer_cell $cell -load_pins [get_pins $name] -location [list $x $y] \
-      -buffer_name ${::eco_output}_hold_$count -net_name ${::eco_output}_hold_net_$count
+      -buffer_name eco_hold_$count -net_name eco_hold_net_$count
     puts "eco: $cell ahead of $name"
     incr count
   }
@@ -145,7 +127,7 @@ proc mend_hold {cell} {
   return $count
 }
 puts "eco: [mend_hold $eco_hold_cell] hold cells ahead of endpoints that the repair left"
-report_corner_timing ${eco_output}_repaired
+report_corner_timing eco_repaired
 
 # legalisation
 # An instance is placed as before when its master, up to the kit's flavour (L, SL, R), its location and its
@@ -216,16 +198,6 @@ proc eco_changed_nets {before after} {
 set block [ord::get_db_block]
 set changed [eco_changed_nets $before [instance_states]]
 puts "eco: [llength $changed] nets of changed cells and pins"
-if {![llength $changed]} {
-  global_route -end_incremental
-  puts "eco: nothing was repaired, so nothing is routed"
-  check_supply_pins
-  check_macros
-  check_constraints $eco_output
-  report_cells $eco_output
-  write_stage $eco_output
-  exit
-}
 proc destroy_wires {block names} {
   set count 0
   foreach name $names {
@@ -238,12 +210,12 @@ proc destroy_wires {block names} {
   return $count
 }
 puts "eco: wires of [destroy_wires $block $changed] nets removed"
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_$eco_output.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_eco.rpt
 
 # A pin of an untouched net can be left without an access point (DRT-1231). Its net is then routed again
 # as well, up to a few rounds.
 for {set round 1} {1} {incr round} {
-  if {![catch {detailed_route -output_drc $report_dir/${eco_output}_drc.rpt -output_maze $build_dir/logs/${eco_output}_maze.log -verbose 1} message]} {
+  if {![catch {detailed_route -output_drc $report_dir/eco_drc.rpt -output_maze $build_dir/logs/eco_maze.log -verbose 1} message]} {
     break
   }
   if {$round > 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
@@ -259,18 +231,18 @@ for {set round 1} {1} {incr round} {
 }
 set violations [detailed_route_num_drvs]
 set unrouted [unrouted_nets]
-set file [open $report_dir/${eco_output}_summary.txt w]
+set file [open $report_dir/eco_summary.txt w]
 foreach channel [list stdout $file] {
-  puts $channel "$eco_output violations $violations, unrouted nets $unrouted"
+  puts $channel "eco violations $violations, unrouted nets $unrouted"
 }
 close $file
 if {$violations || $unrouted} {
-  write_db $build_dir/${eco_output}_failed.odb
-  fail "the ECO route leaves $violations violations and $unrouted unrouted nets (build/$block_name/${eco_output}_failed.odb)"
+  write_db $build_dir/eco_failed.odb
+  fail "the ECO route leaves $violations violations and $unrouted unrouted nets (build/$block_name/eco_failed.odb)"
 }
 
 check_supply_pins
 check_macros
-check_constraints $eco_output
-report_cells $eco_output
-write_stage $eco_output
+check_constraints eco
+report_cells eco
+write_stage eco

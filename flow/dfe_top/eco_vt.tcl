@@ -17,13 +17,13 @@ set eco_vt_tile_input_margin 40
 set eco_vt_rounds 12
 
 read_top_libraries {SS FF}
-read_stage eco2
+read_stage eco
 set ::clock_tree_built 1
 read_constraints $sdc_func
 source $platform_dir/setRC.tcl
-# parasitics of the ECO's second round, extracted in a session of their own (make rule build/dfe_top/eco2.spef)
+# parasitics of the ECO's database, extracted in a session of their own (make rule build/dfe_top/eco.spef)
 foreach corner {SS FF} {
-  read_spef -corner $corner $build_dir/eco2.spef
+  read_spef -corner $corner $build_dir/eco.spef
 }
 report_corner_timing eco_vt_before
 

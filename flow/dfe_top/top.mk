@@ -44,25 +44,12 @@ build/dfe_top/eco_parasitics.hash: $(FLOW_LIB) flow/dfe_tile/extract.tcl build/d
 build/dfe_top/eco.spef: build/dfe_top/eco_parasitics.hash
 	$(call run_tool,dfe_top,eco_parasitics,env STAGE=eco $(call block_openroad,dfe_top) flow/dfe_tile/extract.tcl)
 
-# the ECO's second round, the same script on the first round's database against its extraction
-dfe_top_eco2_inputs := flow/dfe_top/eco.tcl $(dfe_top_eco_inputs)
-$(eval $(call openroad_stage,dfe_top,eco2,build/dfe_top/eco.odb))
-build/dfe_top/eco2.odb: build/dfe_top/eco.spef
-
-# the second round's parasitics, from a session of their own
-build/dfe_top/eco2_parasitics.hash: $(FLOW_LIB) flow/dfe_tile/extract.tcl build/dfe_top/eco2.odb FORCE
-	$(write_hash)
-
-build/dfe_top/eco2.spef: build/dfe_top/eco2_parasitics.hash
-	$(call run_tool,dfe_top,eco2_parasitics,env STAGE=eco2 $(call block_openroad,dfe_top) flow/dfe_tile/extract.tcl)
-
 # setup repair by Vt alone on the ECO's routed wires
 dfe_top_eco_vt_inputs := flow/dfe_top/backend.tcl flow/dfe_top/views.tcl $(dfe_top_tile_ss) $(dfe_top_tile_ff)
-$(eval $(call openroad_stage,dfe_top,eco_vt,build/dfe_top/eco2.odb))
-build/dfe_top/eco_vt.odb: build/dfe_top/eco2.spef
+$(eval $(call openroad_stage,dfe_top,eco_vt,build/dfe_top/eco.odb))
+build/dfe_top/eco_vt.odb: build/dfe_top/eco.spef
 
-# The final stage takes the database of the ECO's Vt stage, or another stage's with TOP_FINAL_STAGE (route, eco,
-# eco2).
+# The final stage takes the database of the ECO's Vt stage, or another stage's with TOP_FINAL_STAGE (route, eco).
 TOP_FINAL_STAGE ?= eco_vt
 
 build/dfe_top/final.hash: $(FLOW_LIB) flow/dfe_top/setup.tcl flow/dfe_top/backend.tcl flow/dfe_top/final.tcl flow/dfe_top/views.tcl \
