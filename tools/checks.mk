@@ -107,11 +107,16 @@ own-checks-selftest: flat-timing-selftest level-report-selftest vt-mix-selftest
 # Sign-off of every level from the sources: the builds, the sign-off command at each level, the project's own checks
 # and the simulations. Every step runs, and the target fails at the end if any step failed. A build step after a
 # failed build is not run, because it would rebuild the failed stage again. The builds run one after another at
-# their pinned thread counts; then the four sign-off runs run side by side at SIGNOFF_JOBS jobs each, since one
+# their pinned thread counts; then the sign-off runs run two side by side at SIGNOFF_JOBS jobs each, since one
 # after another they take about six hours (the top's closed and recovered runs about two hours each at 8 to 13
-# jobs, runs S9, R2 and R4), which with the builds is more than a working session of eight hours.
-SIGNOFF_JOBS ?= 4
-signoff_levels := dfe_tile dfe_top dfe_tile_rvt dfe_top_rvt
+# jobs, runs S9, R2 and R4), which with the builds is more than a working session of eight hours. The tile's two
+# runs come first and the top's two after them, because a top's run reads the passing run of its tile: its
+# levels check needs it, and its power and drop count each tile at that run's power. Run S10, with no run of the
+# tile in its build folder, failed levels and counted no power for the tiles.
+SIGNOFF_JOBS ?= 6
+tile_signoff_levels := dfe_tile dfe_tile_rvt
+top_signoff_levels := dfe_top dfe_top_rvt
+signoff_levels := $(tile_signoff_levels) $(top_signoff_levels)
 after_builds = { ! grep -qs FAILED $(verdict_dir)/build-*.verdict || { echo "not run, because an earlier build failed"; false; }; } &&
 signoff_level = $(SIGNOFF) run signoff/$(1).toml --out build/signoff/$(1) -j $(SIGNOFF_JOBS) > $(verdict_dir)/signoff-$(1).out 2>&1; \
 	cat $(verdict_dir)/signoff-$(1).out; grep -q '^SIGNOFF PASS' $(verdict_dir)/signoff-$(1).out
@@ -127,7 +132,8 @@ signoff:
 	$(call own_step,build-top,$(after_builds) $(MAKE) --no-print-directory final BLOCK=dfe_top)
 	$(call own_step,build-vt-tile,$(after_builds) $(MAKE) --no-print-directory vt-tile)
 	$(call own_step,build-vt-top,$(after_builds) $(MAKE) --no-print-directory vt-top)
-	@$(foreach level,$(signoff_levels),tools/own_step.sh signoff-$(level) $(verdict_dir) sh -c "$(call signoff_level,$(level))" &) wait
+	@$(foreach level,$(tile_signoff_levels),tools/own_step.sh signoff-$(level) $(verdict_dir) sh -c "$(call signoff_level,$(level))" &) wait
+	@$(foreach level,$(top_signoff_levels),tools/own_step.sh signoff-$(level) $(verdict_dir) sh -c "$(call signoff_level,$(level))" &) wait
 	@$(MAKE) --no-print-directory -j1 $(flat_steps) $(level_steps) $(vt_steps) || true
 	$(call own_step,selftest-flat,$(MAKE) --no-print-directory flat-timing-selftest)
 	$(call own_step,selftest-level,$(MAKE) --no-print-directory level-report-selftest)
