@@ -11,8 +11,14 @@ Running make
 ------------
 
 Every target takes the block as ``BLOCK`` (default ``dfe_tile``) and the thread count as ``THREADS``
-(default 4). The thread count is part of every stage's inputs, so that a run with the same inputs
-repeats exactly.
+(default 4). The thread count is part of every stage's inputs, because the router's result depends on it.
+The same inputs do not always give the same result, though. The tile of the clean ``make signoff`` run
+equalled run T8's (netlist, views and figures alike), but at the top two clock stages on the same placed
+database at 12 threads, run P14's and the clean run's, differed in the mirroring of the final detailed
+placement (15,384 against 15,387 instances mirrored) with every figure of their logs equal, and the global
+route stages that followed them diverged from the router's eleventh extra iteration on (setup +30.4 ps and
+hold +9.7 ps against +2.4 ps and -0.6 ps at the end of the stage). A run of the top is therefore judged on its
+own figures, not on an earlier run of the same inputs.
 
 =================================  ===========================================================
 target                             result

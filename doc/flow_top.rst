@@ -156,6 +156,20 @@ global route then routes those nets, and the detailed router resolves what is le
 can be left without an access point (``DRT-1231``), and its net is then routed again as well, for up to
 three rounds.
 
+The nets that the repair changes are timed on estimates from their global routes until they are routed and
+extracted, and those estimates read low. In run P14 the first round rebuilt a net of the scan enable's tree
+(``net19303``, ten clock gate enables over about 110 um) to 273.6 ps by its estimate, and it read 326.6 ps once
+routed and extracted, over the kit's 320 ps; sign-off run S10 failed on it. On that round's database, the 781
+input pins over 200 ps extracted read on average 1.20 times their estimate, up to 1.85 (28 of them over 1.44).
+Two measures follow. The slew repair estimates the nets it changes with the layers' resistance and
+capacitance at 1.2 times the platform's (``eco_estimate_scale``), while every other net keeps its extracted
+parasitics. On P14's routed database the repair then put 60 buffers on the 39 nets where it had put 45, and
+its extraction read no pin over 290 ps (the net above 249.5 ps; run E5). A second round of the same repair
+against the first round's own extraction was tried (commits dfe6ba6 and c1cd807) and taken out again: its
+repair stopped with ``RSZ-0074`` on a net that the first round had changed, whose guides in the first round's
+database reach only part of its pins, and ``global_route`` on the routed database routes no net, since every
+net has its detailed wires, so the guides could not be made again that way.
+
 ``make eco_vt`` (``flow/dfe_top/eco_vt.tcl``) repairs setup by Vt alone: every cell of
 the L or R flavour on a path under 5 ps of setup slack at SS goes to its SL twin, which has the same size and
 pins, so no wire changes and the final stage's extraction equals the one the stage read. Paths into a tile's

@@ -12,7 +12,7 @@ The package ``dfe_model_pkg`` holds the class ``dfe_model``. The testbench steps
 
 The model follows the definitions directly. A frame is decided once edge a(F) + K\ :sub:`commit` has passed, with the pending set as it stood at that edge. Every block starts from zero history, samples before symbol 0 are zero, and P and y are clamped and nothing else. The error is formed without saturation, and the four engines of a tile add their contributions to a counter at the edge given by K\ :sub:`count`, after which the sum is clamped to 24 bits. Clears and control writes take effect after K\ :sub:`clear`, a counter read returns the value after edge c + K\ :sub:`read`, and a status read follows the rule of Interface, section Coefficient sets, with K\ :sub:`status`.
 
-The timing figures are localparams at the top of the package and must equal those of Interface, section Timing of sets and counters. The acknowledgment delay and the minimum reset length are kept there too. The function ``self_check`` holds five symbols worked by hand, covering the clamp of P, a sum s beyond 9 bits, a threshold of -256 met only through the clamp of y, thresholds out of order and the Gray code. Every run calls it first and fails if the model disagrees.
+The timing figures are localparams at the top of the package and must equal those of Interface, section Timing of sets and counters. The acknowledgment delay and the minimum reset length are kept there too. The function ``self_check`` holds five symbols with their expected results written out as constants, covering the clamp of P, a sum s beyond 9 bits, a threshold of -256 met only through the clamp of y, thresholds out of order and the Gray code. Every run calls it first and fails if the model disagrees.
 
 Testbench
 ---------
@@ -102,7 +102,7 @@ The workload run counts the words sent in a window of 2,048 clocks that starts 2
 Long run
 --------
 
-``+test=saturation`` sets every threshold to -256, so that every decision is +3, and target levels that make every error of lanes 0 and 1 positive and of lanes 2 and 3 negative. Every counter then moves by four in each decided position, and with continuous input the counters of lanes 0 and 1 reach +8,388,607 and those of lanes 2 and 3 reach -8,388,608 after about 2.7 million clocks. The run goes on for 65,540 frames so that the frame count of the status register wraps, reads the counters and the status at rest, and fails if a counter has not reached its limit. It takes about 5.4 million clocks, close to half an hour, so it is not in the list of runs and is started by hand after a change to the counters or the register block.
+``+test=saturation`` sets every threshold to -256, so that every decision is +3, and target levels that make every error of lanes 0 and 1 positive and of lanes 2 and 3 negative. Every counter then moves by four in each decided position, and with continuous input the counters of lanes 0 and 1 reach +8,388,607 and those of lanes 2 and 3 reach -8,388,608 after about 2.7 million clocks. The run goes on for 65,540 frames so that the frame count of the status register wraps, reads the counters and the status at rest, and fails if a counter has not reached its limit. It takes about 5.4 million clocks, close to half an hour, so it is not in the list of runs; it is to be started on its own after a change to the counters or the register block.
 
 Known gaps
 ----------
@@ -116,5 +116,5 @@ Known gaps
 - The bank models' own checks for a write over a word that has not been read (finding R5) are part of the macro models, not of the testbench.
 - Three mutants of the tile survive the mutation check, which passes with them. Each changes only the enable of the engines' clock gate (``engine_enable`` stuck at 1, ``in_start | presum_active`` stuck at 1, and the reset value of ``output_active`` inverted, which opens the gate one clock longer). The registers behind the gate load only under their own conditions, so no port changes and no test at the ports can see them. They show only in power.
 
-  The module ``dfe_gate_check`` in tb/dfe_gate_check.sv checks these enables from inside the tile. It is bound into every ``dfe_tile`` and compares the enable of each engine's gate at every falling edge with the window of Engine, section Clock gates. The enable must be high in the clock in which ``in_start`` is high and in the 83 clocks after it, until position 79 has left the error stage, and low in every other clock. This includes the clocks of a reset, because the registers behind the gate have no reset. A reset ends the window at the edge at which it acts, and the check starts at the edge at which the first reset acts. Each of the three mutants, applied by hand to a copy of the RTL, failed the check in the first clock checked (the second in three runs of an earlier build of the check), and a copy whose gate stays open one clock past the window fails it as well. Because the check reaches inside the design, which the sign-off bench must not do (item ``bench/inside`` of the design check), it is not one of the bench's files, and the mutation check still counts the three mutants as survivors. It is run by ``make gate-check`` and in CI, with the files of ``dfe_top`` and of the bench and the kit's model of ``ICGx1_ASAP7_75t_R``, and every run of the list passes with it. Its self-test is run by ``make gate-check-selftest`` (Own simulations, section Engine clock gate check).
+  The module ``dfe_gate_check`` in tb/dfe_gate_check.sv checks these enables from inside the tile. It is bound into every ``dfe_tile`` and compares the enable of each engine's gate at every falling edge with the window of Engine, section Clock gates. The enable must be high in the clock in which ``in_start`` is high and in the 83 clocks after it, until position 79 has left the error stage, and low in every other clock. This includes the clocks of a reset, because the registers behind the gate have no reset. A reset ends the window at the edge at which it acts, and the check starts at the edge at which the first reset acts. Each of the three mutants, applied as a patch to a copy of the RTL, failed the check in the first clock checked (the second in three runs of an earlier build of the check), and a copy whose gate stays open one clock past the window fails it as well. Because the check reaches inside the design, which the sign-off bench must not do (item ``bench/inside`` of the design check), it is not one of the bench's files, and the mutation check still counts the three mutants as survivors. It is run by ``make gate-check`` and in CI, with the files of ``dfe_top`` and of the bench and the kit's model of ``ICGx1_ASAP7_75t_R``, and every run of the list passes with it. Its self-test is run by ``make gate-check-selftest`` (Own simulations, section Engine clock gate check).
 - The top's static drop analysis must carry each tile's own power from the workload run at its M8-to-M5 via stacks, and an analysis with a tile at zero current is invalid (Specification, section Power). The top's drop was first measured in sign-off run S4 on run P10, at 9.20% on VSS and 8.99% on VDD, against the top's 1.5% (see runs/index.rst).
