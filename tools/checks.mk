@@ -114,11 +114,13 @@ own-checks-selftest: flat-timing-selftest level-report-selftest vt-mix-selftest
 # levels check needs it, and its power and drop count each tile at that run's power. Run S10, with no run of the
 # tile in its build folder, failed levels and counted no power for the tiles.
 SIGNOFF_JOBS ?= 6
+# --record after a change that moves the levels' figures, with runs/signoff.csv committed from the run
+SIGNOFF_FLAGS ?=
 tile_signoff_levels := dfe_tile dfe_tile_rvt
 top_signoff_levels := dfe_top dfe_top_rvt
 signoff_levels := $(tile_signoff_levels) $(top_signoff_levels)
 after_builds = { ! grep -qs FAILED $(verdict_dir)/build-*.verdict || { echo "not run, because an earlier build failed"; false; }; } &&
-signoff_level = $(SIGNOFF) run signoff/$(1).toml --out build/signoff/$(1) -j $(SIGNOFF_JOBS) > $(verdict_dir)/signoff-$(1).out 2>&1; \
+signoff_level = $(SIGNOFF) run signoff/$(1).toml --out build/signoff/$(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(verdict_dir)/signoff-$(1).out 2>&1; \
 	cat $(verdict_dir)/signoff-$(1).out; grep -q '^SIGNOFF PASS' $(verdict_dir)/signoff-$(1).out
 signoff_steps := build-tile build-views build-top build-vt-tile build-vt-top $(addprefix signoff-,$(signoff_levels)) \
 	$(flat_steps) $(level_steps) $(vt_steps) \
