@@ -80,6 +80,44 @@ proc source_layer_rc {scale} {
   }
 }
 
+proc placed_as_before {states other name} {
+  if {![dict exists $other $name]} {
+    return 0
+  }
+  set state [dict get $states $name]
+  set old [dict get $other $name]
+  regsub {_ASAP7_75t_(L|SL|R)$} [lindex $state 0] {} master
+  regsub {_ASAP7_75t_(L|SL|R)$} [lindex $old 0] {} old_master
+  return [expr {$master eq $old_master && [lrange $state 1 3] eq [lrange $old 1 3]}]
+}
+
+proc eco_changed_nets {before after} {
+  set nets [dict create]
+  foreach states [list $before $after] other [list $after $before] {
+    dict for {name state} $states {
+      if {[placed_as_before $states $other $name]} {
+        set old [dict get $other $name]
+        foreach net [lrange $state 4 end] old_net [lrange $old 4 end] {
+          if {$net ne $old_net} {
+            foreach changed [list $net $old_net] {
+              if {$changed ne ""} {
+                dict set nets $changed 1
+              }
+            }
+          }
+        }
+        continue
+      }
+      foreach net [lrange $state 4 end] {
+        if {$net ne ""} {
+          dict set nets $net 1
+        }
+      }
+    }
+  }
+  return [dict keys $nets]
+}
+
 set before [instance_states]
 global_route -start_incremental
 
@@ -91,6 +129,32 @@ repair_design -slew_margin 0
 source_layer_rc 1.0
 read_constraints $sdc_func
 set_max_transition $eco_slew_limit [current_design]
+
+# The nets that the slew repair changed keep the estimates made at the raised RC until they are estimated again,
+# and a slower net hides hold misses. In the clean run the scan enable's tree met hold in the repair's view and
+# read -5.5 ps at FF once routed and extracted, on nets that the slew repair had rebuilt. They are estimated at the
+# platform's RC before the hold repair.
+proc report_shift_hold {label} {
+  global sdc_func eco_slew_limit
+  set scan_inputs [get_ports {scan_en scan_in*}]
+  unset_case_analysis $scan_inputs
+  set_input_delay {*}[at_mean_arrival clk] -max 0 $scan_inputs
+  puts [format "$label hold FF with the scan inputs released wns %.1f ps" \
+    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene FF] min]]]
+  read_constraints $sdc_func
+  set_max_transition $eco_slew_limit [current_design]
+}
+report_shift_hold eco_slew_repaired
+set estimated 0
+foreach name [eco_changed_nets $before [instance_states]] {
+  set net [get_nets -quiet $name]
+  if {$net ne ""} {
+    est::estimate_parasitic_net $net
+    incr estimated
+  }
+}
+puts "eco: $estimated nets of the slew repair estimated again at the platform's RC"
+report_shift_hold eco_estimated
 
 repair_hold_both_modes $eco_hold_margin
 
@@ -133,16 +197,6 @@ report_corner_timing eco_repaired
 # An instance is placed as before when its master, up to the kit's flavour (L, SL, R), its location and its
 # orientation are. A swap between flavours keeps the cell's size and pins. Such instances are locked, so that
 # only new and resized cells move, and the global routes of the other nets stay as they were timed.
-proc placed_as_before {states other name} {
-  if {![dict exists $other $name]} {
-    return 0
-  }
-  set state [dict get $states $name]
-  set old [dict get $other $name]
-  regsub {_ASAP7_75t_(L|SL|R)$} [lindex $state 0] {} master
-  regsub {_ASAP7_75t_(L|SL|R)$} [lindex $old 0] {} old_master
-  return [expr {$master eq $old_master && [lrange $state 1 3] eq [lrange $old 1 3]}]
-}
 set repaired [instance_states]
 set locked {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -169,32 +223,6 @@ global_connect
 # attempt, which counted every net of an instance with a changed pin, 2,394 nets lost their wires for 60 new
 # cells. The incremental global route may end over capacity in a few edges (GRT-0116 on the top of run P10),
 # which detailed routing resolves.
-proc eco_changed_nets {before after} {
-  set nets [dict create]
-  foreach states [list $before $after] other [list $after $before] {
-    dict for {name state} $states {
-      if {[placed_as_before $states $other $name]} {
-        set old [dict get $other $name]
-        foreach net [lrange $state 4 end] old_net [lrange $old 4 end] {
-          if {$net ne $old_net} {
-            foreach changed [list $net $old_net] {
-              if {$changed ne ""} {
-                dict set nets $changed 1
-              }
-            }
-          }
-        }
-        continue
-      }
-      foreach net [lrange $state 4 end] {
-        if {$net ne ""} {
-          dict set nets $net 1
-        }
-      }
-    }
-  }
-  return [dict keys $nets]
-}
 set block [ord::get_db_block]
 set changed [eco_changed_nets $before [instance_states]]
 puts "eco: [llength $changed] nets of changed cells and pins"

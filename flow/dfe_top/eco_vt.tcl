@@ -15,6 +15,11 @@ source flow/dfe_top/views.tcl
 set eco_vt_setup_margin 5
 set eco_vt_tile_input_margin 40
 set eco_vt_rounds 12
+# Hold misses that the ECO's reroute leaves are mended the other way, by swapping cells of their paths to a slower
+# flavour (SL to L, L to R). The ECO repairs hold to 5 ps on estimates of the nets it changes, and after their
+# routing and extraction hold read +1.6 ps in run P14 and -2.7 ps in the clean run (-5.5 ps with the scan inputs
+# released), at input ports whose paths hold an SL buffer.
+set eco_vt_hold_margin 2
 
 read_top_libraries {SS FF}
 read_stage eco
@@ -82,22 +87,34 @@ proc path_cells {path_ends {every 0}} {
   return $cells
 }
 
-proc setup_misses {} {
+proc slower_twin {db_inst} {
+  set name [[$db_inst getMaster] getName]
+  if {[regexp {^(.*)_ASAP7_75t_SL$} $name -> stem]} {
+    return [$::db findMaster ${stem}_ASAP7_75t_L]
+  }
+  if {[regexp {^(.*)_ASAP7_75t_L$} $name -> stem]} {
+    return [$::db findMaster ${stem}_ASAP7_75t_R]
+  }
+  return NULL
+}
+
+proc setup_misses {{every 0}} {
   global eco_vt_setup_margin eco_vt_tile_input_margin clock_setup_uncertainty tile_clock_pins
   set_clock_uncertainty -setup [expr {$clock_setup_uncertainty + $eco_vt_tile_input_margin}] $tile_clock_pins
   set path_ends [find_timing_paths -path_delay max -scenes SS -group_path_count 10000 -endpoint_path_count 1 \
     -slack_max $eco_vt_setup_margin]
-  set cells [path_cells $path_ends]
+  set cells [path_cells $path_ends $every]
   set count [llength $path_ends]
   unset_clock_uncertainty -setup $tile_clock_pins
   return [list $count $cells]
 }
 
 # hold at FF in both modes: the scan inputs are released from case analysis
-proc hold_misses {} {
+proc hold_misses {{margin 0}} {
   global scan_ports
   unset_case_analysis $scan_ports
-  set path_ends [find_timing_paths -path_delay min -scenes FF -group_path_count 10000 -endpoint_path_count 1 -slack_max 0]
+  set path_ends [find_timing_paths -path_delay min -scenes FF -group_path_count 10000 -endpoint_path_count 1 \
+    -slack_max $margin]
   set count [llength $path_ends]
   set cells [path_cells $path_ends 1]
   set_case_analysis 0 $scan_ports
@@ -149,12 +166,73 @@ for {set round 1} {$round <= $eco_vt_rounds} {incr round} {
   }
 }
 
+# Hold rounds: every cell on a path under the hold margin that has a slower twin goes one flavour slower, except
+# the cells that the setup rounds swapped. A cell of a round that then lies on a path under the setup margin goes
+# back and is not tried again.
+lassign [setup_misses] setup_count_before
+set slowed [dict create]
+set hold_barred [dict create]
+for {set round 1} {$round <= $eco_vt_rounds} {incr round} {
+  lassign [hold_misses $eco_vt_hold_margin] count cells
+  set todo {}
+  dict for {name cell} $cells {
+    lassign $cell db_inst master
+    if {[dict exists $swapped $name] || [dict exists $hold_barred $name]} {
+      continue
+    }
+    set twin [slower_twin $db_inst]
+    if {$twin ne "NULL"} {
+      lappend todo [list $name $db_inst $master $twin]
+    }
+  }
+  puts "eco_vt: hold round $round, $count endpoints under the hold margin, [llength $todo] cells to slow"
+  if {![llength $todo]} {
+    break
+  }
+  foreach item $todo {
+    lassign $item name db_inst master twin
+    $db_inst swapMaster $twin
+    if {![dict exists $slowed $name]} {
+      dict set slowed $name $master
+    }
+  }
+  lassign [setup_misses 1] setup_count setup_cells
+  if {$setup_count > $setup_count_before} {
+    set back {}
+    foreach item $todo {
+      lassign $item name db_inst master twin
+      if {[dict exists $setup_cells $name]} {
+        lappend back $item
+      }
+    }
+    if {![llength $back]} {
+      set back $todo
+    }
+    foreach item $back {
+      lassign $item name db_inst master twin
+      $db_inst swapMaster $master
+      if {[[dict get $slowed $name] getName] eq [$master getName]} {
+        dict unset slowed $name
+      }
+      dict set hold_barred $name 1
+    }
+    puts "eco_vt: hold round $round raised the setup misses from $setup_count_before to $setup_count,\
+      [llength $back] cells went back"
+  }
+}
+
 set file [open $report_dir/eco_vt_swaps.txt w]
 dict for {name master} $swapped {
   puts $file "$name [$master getName] -> [[[sta::sta_to_db_inst [get_cells $name]] getMaster] getName]"
 }
+dict for {name master} $slowed {
+  puts $file "$name [$master getName] -> [[[sta::sta_to_db_inst [get_cells $name]] getMaster] getName] (hold)"
+}
 close $file
-puts "eco_vt: [dict size $swapped] cells swapped to SL, [dict size $barred] barred (list in reports/eco_vt_swaps.txt)"
+puts "eco_vt: [dict size $swapped] cells swapped to SL, [dict size $barred] barred;\
+  [dict size $slowed] cells slowed for hold, [dict size $hold_barred] barred (list in reports/eco_vt_swaps.txt)"
+lassign [hold_misses] count
+puts "eco_vt: $count endpoints left under zero hold slack"
 
 lassign [setup_misses] count cells
 puts "eco_vt: $count endpoints left under the setup margin"
