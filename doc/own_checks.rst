@@ -64,14 +64,14 @@ Sign-off run
 ``make signoff`` runs these steps in this order:
 
 #. the builds, one after another at their pinned thread counts: ``make final BLOCK=dfe_tile``, ``make views BLOCK=dfe_tile``, ``make final BLOCK=dfe_top``, ``make vt-tile`` and ``make vt-top``,
-#. the four sign-off runs, two side by side at a time, each at ``SIGNOFF_JOBS`` jobs (6 unless given) and into a folder of its own: ``signoff run signoff/LEVEL.toml --out build/signoff/LEVEL``, first for ``dfe_tile`` and ``dfe_tile_rvt``, then for ``dfe_top`` and ``dfe_top_rvt``, because a top's run reads the passing run of its tile (its levels check, and the tiles' power in its power and drop),
+#. the four sign-off runs, two side by side at a time, each at ``SIGNOFF_JOBS`` jobs (6 unless given) and into a folder of its own: ``signoff run signoff/LEVEL.toml --out build/signoff/LEVEL``, first for ``dfe_tile`` and ``dfe_tile_rvt``, then for ``dfe_top`` and ``dfe_top_rvt``, because a top's run reads the passing run of its tile (its levels check, and the tiles' power in its power and drop), with the testbench's long run (``make saturation``, Own simulations, section Long run) beside the tile's two,
 #. the four flat timing sessions, the level reports of both levels at SS and FF, and the Vt mix of both partitions,
 #. the three self-tests below,
 #. the simulations ``make scan-sim`` of both levels and ``make fourstate``, and the engine clock gate check ``make gate-check``.
 
 Earlier, the sign-off runs ran one after another between the builds. One after another they take about five and a half hours (the top's closed and recovered runs took 124, 112 and 92 minutes at 8, 6 and 13 jobs in runs S9, R2 and R4, the tile's 33 to 78 minutes in S6, S7 and R1), which with the builds is longer than a working session. The background runs write their logs and verdicts as the other steps do (``tools/own_step.sh``). A structure test of the target with ``MAKE=true`` and a stand-in for the sign-off command that failed one level showed the four runs started together, the failing level marked ``FAILED`` and the target exiting non-zero. Starting all four together was wrong: run S10, made in a build folder without a run of the tile, failed its levels check and counted no power for the tiles, and the top's runs of ``make signoff`` would have read the tile's folders while the tile's runs emptied and rewrote them. The tile's runs now come first, and a structure test with the same kind of stand-in (``make signoff MAKE=true SIGNOFF=STAND-IN``, each run 3 s, the recovered tile failing) showed both tile runs ending before either top run started, the failing level marked ``FAILED`` and the target exiting non-zero.
 
-``SIGNOFF_FLAGS`` adds flags to the four sign-off runs. The sign-off record check compares each run's main figures with ``runs/signoff.csv`` within 2%, so a build whose figures moved (a new layout of the top, for example) needs ``make signoff SIGNOFF_FLAGS=--record`` once, and the file it writes is committed. A structure test with a stand-in command that prints its arguments showed ``--record`` at the end of each run's command line.
+``SIGNOFF_FLAGS`` adds flags to the four sign-off runs. The sign-off record check compares each run's main figures with ``runs/signoff.csv`` within 2%, so a build whose figures moved (a new layout of the top, for example) needs ``make signoff SIGNOFF_FLAGS=--record`` once, and the file it writes is committed. A structure test with a stand-in command that prints its arguments showed ``--record`` at the end of each run's command line, and the long run started beside the tile's runs with its verdict among the others.
 
 Every step runs even when an earlier one failed, except that a build step is not started after a failed build, because it would rebuild the failed stage. Such a step counts as failed. A sign-off step passes only on ``SIGNOFF PASS``, so an open item fails it. The target exits non-zero when any step failed. Stages are rebuilt when their inputs differ from the last build, so a run from a fresh checkout builds every level, and a run on a current build tree repeats only the checks.
 

@@ -1,7 +1,7 @@
 Own simulations
 ===============
 
-Three simulations of the project's own cover what the sign-off command does not. A four-state simulation of the RTL starts with every register unknown and shows that a reset of the minimum length leaves no control output unknown. The gate check runs the testbench with a checker inside every tile that holds each engine's clock gate enable to its window, which no port shows. A shift simulation of the final netlist passes a pattern through every scan chain, since the sign-off command does not trace chains. Each is run by make, exits non-zero on a miss, and has a self-test that must fail on a broken input. The outputs go to ``build/sims/``.
+Four simulations of the project's own cover what the sign-off command does not. A four-state simulation of the RTL starts with every register unknown and shows that a reset of the minimum length leaves no control output unknown. The gate check runs the testbench with a checker inside every tile that holds each engine's clock gate enable to its window, which no port shows. The long run of the testbench drives the LMS counters into both limits, which is too long for the list of runs. A shift simulation of the final netlist passes a pattern through every scan chain, since the sign-off command does not trace chains. Each is run by make, exits non-zero on a miss, and has a self-test that must fail on a broken input. The outputs go to ``build/sims/``.
 
 =============================  ====================================================  ==========================================
 target                         runs                                                  output
@@ -10,6 +10,8 @@ target                         runs                                             
 ``make fourstate-selftest``    the same on RTL with one reset removed, both          ``build/sims/fourstate_selftest/BLOCK/``
 ``make gate-check``            ``tb/gate_check/gate_check.sh``, every bench run      ``build/sims/gate_check/runs/``
 ``make gate-check-selftest``   the same on RTL with ``engine_enable`` stuck at 1     ``build/sims/gate_check_selftest/``
+``make saturation``            ``tb/long/saturation.sh``, ``test=saturation``        ``build/sims/saturation/run.log``
+``make saturation-selftest``   the same on RTL whose counters wrap                   ``build/sims/saturation_selftest/``
 ``make scan-sim BLOCK=...``    ``tb/scan/scan_sim.sh`` on the final netlist          ``build/sims/scan/BLOCK/scan.log``
 ``make scan-sim-selftest``     the same on a netlist with two chains crossed         ``build/sims/scan_selftest/BLOCK/``
 =============================  ====================================================  ==========================================
@@ -64,6 +66,40 @@ The registers behind an engine's clock gate load only under their own conditions
 All 12 runs pass on the RTL. With 3 jobs on a shared machine the build took 171 s and the runs 116 s together.
 
 The self-test copies rtl/ to ``build/sims/gate_check_selftest/rtl/`` and sets ``engine_enable`` to 1 in the copy of ``dfe_tile.sv``, and it fails when that assignment is not found. The check must then fail every run with the checker's own message. A run that fails for another reason, or a bench that does not build, fails the self-test. In the last self-test all 12 runs failed on the checker's message from ``u_tile_0`` (enables 1111 where 0000 was expected), and the build took 164 s.
+
+Long run
+--------
+
+``tb/long/saturation.sh`` builds ``dfe_tb`` with Verilator (``--binary --timing``) from the RTL and bench files of design.json, the bank models and the kit's model of ``ICGx1_ASAP7_75t_R``, without the gate checker. It runs ``+test=saturation +seed=13`` with the clock period of design.json, and judges the log as the gate check does. A run without a verdict within 10,800 s fails. The script prints ``SATURATION PASS`` with the clocks and seconds of the run, or ``SATURATION FAIL`` with the first failing line, and it exits with 1 when the run fails and with 2 when it cannot run. The C++ is compiled at ``-O2`` because the run is long. At ``-O0`` the workload run took 26.5 s instead of 3.3 s, while the build took 311 s instead of 654 s. The run itself is described in Verification, section Long run.
+
+The self-test copies rtl/ to ``build/sims/saturation_selftest/rtl/`` and applies ``tb/long/counter_wrap.patch`` to the copy. The patch takes the clamp out of ``dfe_lms``, so the counters wrap at 24 bits, and the self-test fails when it does not apply. The long run must then fail on a counter read (a ``BENCH FAIL`` line for an address from 0x0200 to 0x02FF). A run that fails in any other way, or a bench that does not build, fails the self-test.
+
+Both targets were run on the RTL at commit 7b27976, one after the other, with 2 build jobs on a shared machine whose load was about 15 on 15 cores.
+
+.. list-table:: Runs of the long run and its self-test
+   :header-rows: 1
+
+   * - Target
+     - Verdict
+     - Build
+     - Run
+     - Wall time
+   * - ``make saturation``
+     - ``SATURATION PASS 5405209 clocks in 3559 s``
+     - 616 s
+     - 3,559 s
+     - 4,175 s
+   * - ``make saturation-selftest``
+     - ``SELFTEST PASS the long run rejects LMS counters that wrap``
+     - 503 s
+     - 1,833 s
+     - 2,336 s
+
+In the self-test the first counter read after the wrap failed. The bench stopped after ten such lines, at edge 2,901,822, so the self-test takes about half as long as the long run. Its first line was:
+
+.. code-block:: text
+
+   SATURATION FAIL (1833 s): BENCH FAIL edge 2701713: read of 0x024e accepted at edge 2701707 returned 0x007f3200, expected 0xff800000
 
 Scan shift simulation
 ---------------------

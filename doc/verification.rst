@@ -102,12 +102,12 @@ The workload run counts the words sent in a window of 2,048 clocks that starts 2
 Long run
 --------
 
-``+test=saturation`` sets every threshold to -256, so that every decision is +3, and target levels that make every error of lanes 0 and 1 positive and of lanes 2 and 3 negative. Every counter then moves by four in each decided position, and with continuous input the counters of lanes 0 and 1 reach +8,388,607 and those of lanes 2 and 3 reach -8,388,608 after about 2.7 million clocks. The run goes on for 65,540 frames so that the frame count of the status register wraps, reads the counters and the status at rest, and fails if a counter has not reached its limit. It takes about 5.4 million clocks, close to half an hour, so it is not in the list of runs; it is to be started on its own after a change to the counters or the register block.
+``+test=saturation`` sets every threshold to -256, so that every decision is +3, and target levels that make every error of lanes 0 and 1 positive and of lanes 2 and 3 negative. Every counter then moves by four in each decided position, and with continuous input the counters of lanes 0 and 1 reach +8,388,607 and those of lanes 2 and 3 reach -8,388,608 after about 2.7 million clocks. The run goes on for 65,540 frames so that the frame count of the status register wraps, reads the counters and the status at rest, and fails if a counter has not reached its limit. It takes about 5.4 million clocks, so it is not in the list of runs. ``make saturation`` builds the testbench and runs it with seed 13 (Own simulations, section Long run), and it is to be run after a change to the counters or the register block. On the RTL at commit 7b27976 it passed in 5,405,209 clocks, and the build and the run took about 70 minutes together.
 
 Known gaps
 ----------
 
-- Counter saturation and the wrap of the frame count are covered only by the long run, which sign-off does not run.
+- Counter saturation and the wrap of the frame count are covered only by the long run (``make saturation``), which the sign-off command and CI do not run.
 - Verilator simulates two states, so unknown values after reset are left to the four-state Icarus runs of Own simulations, which start from an all-unknown state once and cover no reset in mid-traffic. Icarus takes an unknown ``if`` condition as false, so a register whose reset is missing can still pass there when a later input sets it. The random start state in RTL runs is the state left by traffic, and the power-up state is random only in the gate-level runs.
 - The bench holds ``scan_en`` and ``scan_in`` at 0 and does not check ``scan_out``. Shifting is simulated on the final netlists in Own simulations, in two states with copies of the kit's cell models that drive flop outputs in the nonblocking region.
 - Only ``TILE_ENGINES`` = 4 is simulated.

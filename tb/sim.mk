@@ -1,5 +1,5 @@
-# simulations of the RTL from an unknown state and with the engine gate check, and scan shift
-# through the final netlists
+# simulations of the RTL from an unknown state, with the engine gate check and in the long run,
+# and scan shift through the final netlists
 SIM_DIR := build/sims
 SIM_THREADS ?= 3
 SCAN_NETLIST ?= build/$(BLOCK)/final/$(BLOCK).v
@@ -7,7 +7,8 @@ TILE_NETLIST ?= build/dfe_tile/final/dfe_tile.v
 scan_netlists = $(SCAN_NETLIST) $(if $(filter dfe_top,$(BLOCK)),$(TILE_NETLIST))
 sim_environment = env PYTHON_EXE=$(PYTHON_EXE) SIM_THREADS=$(SIM_THREADS)
 
-.PHONY: fourstate fourstate-selftest gate-check gate-check-selftest scan-sim scan-sim-selftest
+.PHONY: fourstate fourstate-selftest gate-check gate-check-selftest saturation saturation-selftest \
+	scan-sim scan-sim-selftest
 
 # no control output unknown after reset, on the top and on the tile alone
 fourstate:
@@ -26,6 +27,14 @@ gate-check:
 # the check must fail in every run on RTL with the engines' gate enable stuck at 1
 gate-check-selftest:
 	$(sim_environment) tb/gate_check/gate_check_selftest.sh $(SIM_DIR)/gate_check_selftest
+
+# the LMS counters into both limits and the frame count past its wrap, 5.4 million clocks
+saturation:
+	$(sim_environment) tb/long/saturation.sh rtl $(SIM_DIR)/saturation
+
+# the long run must fail on a counter read with the counters' clamp taken out of a copy of the RTL
+saturation-selftest:
+	$(sim_environment) tb/long/saturation_selftest.sh $(SIM_DIR)/saturation_selftest
 
 # every chain of the final netlist shifts a pattern through in exactly its traced length
 scan-sim:

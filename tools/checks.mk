@@ -113,6 +113,7 @@ own-checks-selftest: flat-timing-selftest level-report-selftest vt-mix-selftest
 # runs come first and the top's two after them, because a top's run reads the passing run of its tile: its
 # levels check needs it, and its power and drop count each tile at that run's power. Run S10, with no run of the
 # tile in its build folder, failed levels and counted no power for the tiles.
+# The testbench's long run (about 70 minutes) runs beside the tile's runs, built at two jobs and run on one thread.
 SIGNOFF_JOBS ?= 6
 # --record after a change that moves the levels' figures, with runs/signoff.csv committed from the run
 SIGNOFF_FLAGS ?=
@@ -123,7 +124,7 @@ after_builds = { ! grep -qs FAILED $(verdict_dir)/build-*.verdict || { echo "not
 signoff_level = $(SIGNOFF) run signoff/$(1).toml --out build/signoff/$(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(verdict_dir)/signoff-$(1).out 2>&1; \
 	cat $(verdict_dir)/signoff-$(1).out; grep -q '^SIGNOFF PASS' $(verdict_dir)/signoff-$(1).out
 signoff_steps := build-tile build-views build-top build-vt-tile build-vt-top $(addprefix signoff-,$(signoff_levels)) \
-	$(flat_steps) $(level_steps) $(vt_steps) \
+	$(flat_steps) $(level_steps) $(vt_steps) saturation \
 	selftest-flat selftest-level selftest-vt scan-sim-dfe_tile scan-sim-dfe_top fourstate gate-check
 
 
@@ -134,7 +135,8 @@ signoff:
 	$(call own_step,build-top,$(after_builds) $(MAKE) --no-print-directory final BLOCK=dfe_top)
 	$(call own_step,build-vt-tile,$(after_builds) $(MAKE) --no-print-directory vt-tile)
 	$(call own_step,build-vt-top,$(after_builds) $(MAKE) --no-print-directory vt-top)
-	@$(foreach level,$(tile_signoff_levels),tools/own_step.sh signoff-$(level) $(verdict_dir) sh -c "$(call signoff_level,$(level))" &) wait
+	@$(foreach level,$(tile_signoff_levels),tools/own_step.sh signoff-$(level) $(verdict_dir) sh -c "$(call signoff_level,$(level))" &) \
+		tools/own_step.sh saturation $(verdict_dir) $(MAKE) --no-print-directory saturation SIM_THREADS=2 & wait
 	@$(foreach level,$(top_signoff_levels),tools/own_step.sh signoff-$(level) $(verdict_dir) sh -c "$(call signoff_level,$(level))" &) wait
 	@$(MAKE) --no-print-directory -j1 $(flat_steps) $(level_steps) $(vt_steps) || true
 	$(call own_step,selftest-flat,$(MAKE) --no-print-directory flat-timing-selftest)
