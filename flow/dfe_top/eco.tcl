@@ -131,9 +131,7 @@ read_constraints $sdc_func
 set_max_transition $eco_slew_limit [current_design]
 
 # The nets that the slew repair changed keep the estimates made at the raised RC until they are estimated again,
-# and a slower net hides hold misses. In the clean run the scan enable's tree met hold in the repair's view and
-# read -5.5 ps at FF once routed and extracted, on nets that the slew repair had rebuilt. They are estimated at the
-# platform's RC before the hold repair.
+# and a slower net would hide hold misses, so they are estimated at the platform's RC before the hold repair.
 proc report_shift_hold {label} {
   global sdc_func eco_slew_limit
   set scan_inputs [get_ports {scan_en scan_in*}]

@@ -15,10 +15,11 @@ source flow/dfe_top/views.tcl
 set eco_vt_setup_margin 5
 set eco_vt_tile_input_margin 40
 set eco_vt_rounds 12
-# Hold misses that the ECO's reroute leaves are mended the other way, by swapping cells of their paths to a slower
-# flavour (SL to L, L to R). The ECO repairs hold to 5 ps on estimates of the nets it changes, and after their
-# routing and extraction hold read +1.6 ps in run P14 and -2.7 ps in the clean run (-5.5 ps with the scan inputs
-# released), at input ports whose paths hold an SL buffer.
+# Hold misses left after the ECO's reroute are mended the other way, by swapping cells of their paths to a slower
+# flavour (SL to L, L to R). Input port paths move between sessions because the ports' delays refer to the
+# register that at_mean_arrival finds nearest the mean at SS and FF together, and another register can be chosen
+# after a small change: the ECO saw the scan enable's paths meet hold, and this stage read -5.5 ps on them with
+# its reference's early arrival at FF 17.5 ps before that of the register which a session of FF alone chooses.
 set eco_vt_hold_margin 2
 
 read_top_libraries {SS FF}
