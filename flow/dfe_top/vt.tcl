@@ -165,6 +165,17 @@ proc cell_group {name master} {
   return "$module logic"
 }
 
+# The ports' delays refer to the register that at_mean_arrival finds nearest the mean clock arrival. A swap of
+# that register, or of another cell on its clock net, moves its clock arrival and with it every port's delay,
+# which no path shows. In the clean run the batches that held one of them took the scan enable's hold at
+# u_collector.rotator.captured[44]_reg/SE from 8.43 to 8.38 ps and went back whole, so they are left alone.
+set reference_cells [dict create]
+foreach {label pin} [array get ::clock_arrival::chosen] {
+  foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==input"] {
+    dict set reference_cells [get_full_name [get_cells -of_objects $load]] 1
+  }
+}
+
 # candidates: LVT and SLVT cells outside the clock tree that have an RVT twin
 set candidates {}
 set pins [dict create]
@@ -173,13 +184,17 @@ foreach inst [get_cells *] {
   if {![dict exists $before $name] || [dict get $before $name] ni {L SL} || [dict exists $clock_tree $name]} {
     continue
   }
+  if {[dict exists $reference_cells $name]} {
+    continue
+  }
   if {[twin [[sta::sta_to_db_inst $inst] getMaster] R] eq "NULL"} {
     continue
   }
   lappend candidates $inst
   dict set pins $inst [get_pins -of_objects $inst]
 }
-puts "vt: [llength $candidates] LVT and SLVT candidates, [dict size $clock_tree] clock tree cells left alone"
+puts "vt: [llength $candidates] LVT and SLVT candidates, [dict size $clock_tree] clock tree cells and\
+  [dict size $reference_cells] cells on the clock nets of the ports' reference registers left alone"
 
 proc worst_setup_slack {inst} {
   set worst 1e30
