@@ -168,7 +168,10 @@ its extraction read no pin over 290 ps (the net above 249.5 ps; run E5). A secon
 against the first round's own extraction was tried (commits dfe6ba6 and c1cd807) and taken out again: its
 repair stopped with ``RSZ-0074`` on a net that the first round had changed, whose guides in the first round's
 database reach only part of its pins, and ``global_route`` on the routed database routes no net, since every
-net has its detailed wires, so the guides could not be made again that way.
+net has its detailed wires, so the guides could not be made again that way. Before the hold repair, the nets
+that the slew repair changed are estimated again at the platform's resistance and capacitance, so that the hold
+repair does not count the raised delays. In the clean run of ``make signoff`` this changed no figure (worst hold
+with the scan inputs released -7.9 ps before and after, and the same 58 hold buffers).
 
 ``make eco_vt`` (``flow/dfe_top/eco_vt.tcl``) repairs setup by Vt alone: every cell of
 the L or R flavour on a path under 5 ps of setup slack at SS goes to its SL twin, which has the same size and
@@ -178,6 +181,19 @@ read -5.4 ps into ``u_tile_4``'s engine clock gates where the top, timed with th
 ``u_tile_4/in_start``. The clock tree and the registers keep their cells. A round whose swaps add a hold miss
 in either mode goes back, and its cells on the failing hold paths are not tried again. The swaps are listed in
 ``build/dfe_top/reports/eco_vt_swaps.txt``.
+
+After the setup rounds, hold misses are mended the other way. Every cell on a path under 2 ps of hold slack at
+FF, in either mode, goes one flavour slower (SL to L, L to R), except the cells that the setup rounds swapped, and
+a round whose swaps add a setup miss goes back for its cells on the failing setup paths. The misses that this
+meets are at input ports. A port's delays refer to the register that ``at_mean_arrival`` finds nearest the
+mean clock arrival, and with SS and FF loaded together, as in the flow's sessions, it is the register nearest both
+means, whose early arrival at FF need not be near the FF mean. A small change can choose another register. In the
+clean run the ECO's session chose a register whose early arrival at FF was 322.0 ps and the Vt stage's session
+one at 308.1 ps, so the Vt stage read hold -2.7 ps at ``u_reg_block.address[7]_reg`` and -5.5 ps on the scan
+enable's paths with the scan inputs released, where the ECO had seen them met. A session of FF alone, as each
+of sign-off's timing sessions is, chose a register at 325.6 ps and read +5.2 ps in mode shift. The hold
+rounds took mode func to +2.8 ps by slowing 6 cells in a trial on that database. The scan enable's tree has no
+slower cell (its buffers are R already), so its paths stay at -5.5 ps in the stage's own view.
 
 The final stage takes the Vt stage's database (``TOP_FINAL_STAGE=eco_vt``, the default; ``route`` and
 ``eco`` name the earlier databases).
@@ -308,6 +324,15 @@ cells, because a cell's output slew is the worst over all of its inputs. A swap 
 little as 0.02 ps, and such a change is judged like any other. If a failing check still names no
 member, the rest of the batch goes back untried and the next batch is half as large, down to 100
 cells. The swaps stop at 36%, as in the tile.
+
+The ports' delays refer to the register that ``at_mean_arrival`` finds nearest the mean clock arrival
+(see the ECO above). A swap of that register, or of another cell on its clock net, changes the load of
+that net, so the reference arrival moves, and every port path moves with it while no cell on those paths
+changed. In the clean run of ``make signoff`` the batches that held such a cell took the hold of the scan
+enable's path to ``u_collector.rotator.captured[44]_reg/SE`` from 8.43 to 8.38 ps, no member was found on
+or near the path, and the batches went back whole, so that the recovery stood at 25% RVT after eleven batches.
+Swapping the reference register alone to RVT moved that path by 0.02 ps. The cells on the reference
+registers' clock nets (5 in that run) are therefore not candidates.
 
 ``flow/dfe_top/vt_timing.tcl`` times each mode in a session of its own on the recovered extraction.
 It then gives every cell its master from the closed netlist and times the mode again on the same

@@ -10,7 +10,7 @@ The picture shows the routed top of run E4 (run P13 with the two-stage ECO): the
 
 ## Targets and results
 
-This README's figures and its lists of what is closed and open stand as of the commit that last changed this file. The tile's signed-off figures come from run T8 (built by the flow of commit 8503a6f, figures of commit 4376d6e) and its sign-off run S6 (SIGNOFF PASS on the current RTL); its Vt recovery V1 is signed off in S7 and passed the release bars in R1. The top's figures come from run E4 (run P13 of the RTL of commit 722902d and the flow of commits f49ac47 and 6f128e5, with the ECO stages of commit 4abfe8f, built at 12 threads with the tile of T8) and its sign-off run S9 (SIGNOFF PASS); its Vt recovery V4 (commit 0875e44) has sign-off run R2 (SIGNOFF PASS) and passed the release bars in run R4, and the hand-off views of run H2 come from V4 and V1. The flow at the head of main differs from the one that built those figures in three stages of the top: the clock stage orders the scan chains by clock leaf (commit 85966e4, trial K1), the global route stage gives its hold repair a setup margin and repairs setup after it (commit e87f226), and the ECO's slew repair estimates the nets it changes at 1.2 times the layers' resistance and capacitance (commit 67add04). Run P14 built the top with the first two and the ECO without the scaled estimate: final setup +6.1 ps and hold +1.6 ps, 44,891 own standard cells (E4: 46,310), scan shift, flat timing and level reports passing. Its sign-off run S10 failed on electrical, two pins of one scan enable net that the ECO had rebuilt at 326.6 ps against the 320 ps limit, and on levels, because P14's build folder held no sign-off run of the tile (for the same reason its power and drop left out the tiles' power); every other check passed, DRC and LVS among them. Run E5 is P14's ECO again with the scaled estimate: no pin over 290 ps on its extraction, final setup +6.2 ps and hold +2.4 ps, 44,906 own standard cells; a partial sign-off run of E5 (slack, electrical, clocks, parasitics and corners) passed those checks, with the worst slew 287.0 ps, and E5 has had no whole sign-off run. Release 1.0 (tag `release-1.0`, commit 0234c80) is the signed-off state. Earlier runs (P10 to P13, S4, S5, S8, E1 to E3, C1, G1 to G3, V2, V3, H1) are described in runs/index.rst. The release note is doc/release.rst.
+This README's figures and its lists of what is closed and open stand as of the commit that last changed this file. The tile's signed-off figures come from run T8 (built by the flow of commit 8503a6f, figures of commit 4376d6e) and its sign-off run S6 (SIGNOFF PASS on the current RTL); its Vt recovery V1 is signed off in S7 and passed the release bars in R1. The top's figures come from run E4 (run P13 of the RTL of commit 722902d and the flow of commits f49ac47 and 6f128e5, with the ECO stages of commit 4abfe8f, built at 12 threads with the tile of T8) and its sign-off run S9 (SIGNOFF PASS); its Vt recovery V4 (commit 0875e44) has sign-off run R2 (SIGNOFF PASS) and passed the release bars in run R4, and the hand-off views of run H2 come from V4 and V1. The flow at the head of main differs from the one that built those figures in the top's clock stage (scan chains ordered by clock leaf, commit 85966e4), its global route stage (a setup margin for the hold repair, commit e87f226), its ECO (the slew repair's estimate of the nets it changes at 1.2 times the layers' resistance and capacitance, commit 67add04, and those nets estimated again at the platform's before the hold repair, commit 9801dd3), its Vt stage (hold misses mended by slower flavours, commit 9801dd3) and its Vt recovery (the cells on the clock nets of the ports' reference registers left alone, commit 1b887cb). Run E5, the top of run P14 (the first two changes) with the ECO of commit 67add04, is signed off in run S11 (SIGNOFF PASS, 29 checks, `--record`): setup +6.2 ps, hold +2.4 ps, worst slew 287.0 ps, the drop 1.435% on VDD and 1.351% on VSS, 587.9 mW, 44,906 own standard cells. E5 has no Vt recovery or hand-off views, so it is not a release. Run M1, the clean run of `make signoff` (a clone on an empty build folder, resumed by make from its saved stages), has built the tile (equal to T8 and V1) and the top to its final database at commits 7b27976 to 99c77ac: setup +11.4 ps, hold +5.2 ps, 45,396 own standard cells, scan shift passed; its top's Vt recovery was running at commit 1b887cb when these figures were written, and none of its sign-off runs has been made. P14's own sign-off run S10 failed (electrical, and levels for want of the tile's run in its build folder). Release 1.0 (tag `release-1.0`, commit 0234c80) is the signed-off state. Earlier runs (P10 to P13, S4, S5, S8, E1 to E3, C1, G1 to G3, V2, V3, H1) are described in runs/index.rst. The release note is doc/release.rst.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -24,7 +24,7 @@ This README's figures and its lists of what is closed and open stand as of the c
 | Tile routing, DRC, LVS | clean | 0 router violations, DRC 0, LVS pass | T8, S6, R1 |
 | Tile clock | skew and slew within signoff's limits | skew 20.1 ps, clock slew 35.5 ps at TT | T8, S6 clocks check |
 | Top clock | port registers within 47 ps of the mean, clock slew at most 60 ps at TT | port registers within 27.9 ps of the mean at SS (19.9 ps at TT, 16.8 ps at FF); clock slew 46.8 ps at TT; flops spread over 90.5 ps at SS | E4, S9 clocks check |
-| Top cells (own logic) | ceiling 36,000 for the synthesized netlist (estimate 18,000) | 33,806 synthesized (sign-off's size check passes); 46,382 routed, with 4,172 clock buffers and 4,932 hold buffers; with the scan chains ordered by leaf, 44,891 own standard cells in P14's final database (3,511 hold buffers; its sign-off S10 failed) and 44,906 in E5's (not signed off) | E4, S9 size check; P14, E5 |
+| Top cells (own logic) | ceiling 36,000 for the synthesized netlist (estimate 18,000) | 33,806 synthesized (sign-off's size check passes); 46,382 routed, with 4,172 clock buffers and 4,932 hold buffers; with the scan chains ordered by leaf, 44,891 own standard cells in P14's final database (3,511 hold buffers; its sign-off S10 failed), 44,906 in E5's (signed off in S11) and 45,396 in M1's (3,950 hold buffers) | E4, S9 size check; P14, E5, S11, M1 |
 | Block cells | about 186,000 | about 357,000 routed (top 46,382 and eight tiles of 38,810) | T8, E4 |
 | Top setup at SS, extracted | met | +9.6 ps in modes func and shift (+153.5 ps at TT, +223.0 ps at FF) | E4, S9 slack check |
 | Top hold, extracted | met | +4.5 ps at FF, +6.0 ps at SS and TT, in both modes | E4, S9 slack check |
@@ -39,27 +39,27 @@ This README's figures and its lists of what is closed and open stand as of the c
 
 ## What is closed and what is open
 
-Closed: both levels, closed and recovered, each signed off in its own runs (SIGNOFF PASS: S6 on the closed tile of T8 on the current RTL, S7 on the recovered tile and R1, the release bars on it; S9 on the closed top of run E4, R2 on the recovered top of run V4 and R4, the release bars on it), the specification (doc/), the reference model and testbench, the RTL at full size with `TILE_ENGINES` = 4 and its freeze, constraints for modes `func` and `shift` at both levels, the make flow from RTL to GDS at both levels with the top's ECO (slew and hold repair on the routed wires, then setup by Vt swaps that change no wire; at the head of main the slew repair estimates the nets it changes pessimistically, and no signed-off top has yet been built with that), flat timing across the hierarchy at SS and FF in both modes on the closed and on the recovered levels, the Vt recovery of both levels (36.0% RVT in each partition, the tile's SLVT 2.3% and the top's 0.6%), the hand-off views from the recovered databases (`make handoff`, run H2), the scan shift simulation of the recovered netlists, the project's own checks and simulations, and CI.
+Closed: both levels, closed and recovered, each signed off in its own runs (SIGNOFF PASS: S6 on the closed tile of T8 on the current RTL, S7 on the recovered tile and R1, the release bars on it; S9 on the closed top of run E4, R2 on the recovered top of run V4 and R4, the release bars on it), the specification (doc/), the reference model and testbench, the RTL at full size with `TILE_ENGINES` = 4 and its freeze, constraints for modes `func` and `shift` at both levels, the make flow from RTL to GDS at both levels with the top's ECO (slew and hold repair on the routed wires, then setup by Vt swaps that change no wire; at the head of main the slew repair estimates the nets it changes pessimistically, and no signed-off top has yet been built with that), flat timing across the hierarchy at SS and FF in both modes on the closed and on the recovered levels, the Vt recovery of both levels (36.0% RVT in each partition, the tile's SLVT 2.3% and the top's 0.6%), the hand-off views from the recovered databases (`make handoff`, run H2), the scan shift simulation of the recovered netlists, the project's own checks and simulations, the testbench's long run of 5.4 million clocks for the LMS counters' saturation and the frame count's wrap (`make saturation`, passed at commit 7b27976 in 59 minutes, with a self-test on RTL whose counters wrap; run by `make signoff`, not by CI or the sign-off command), and CI.
 
 Open, each with a row of its own in signoff/pending where it is a target of the issues (no sign-off check fails):
-- The top's own logic is 46,382 cells routed in E4 (46,310 own standard cells by `tools/cell_census.tcl`: 27,965 of the synthesized netlist, 5,706 buffers kept by global placement, 4,955 hold buffers, 4,009 cells of the clock tree and its leaf balance, 2,279 repair buffers, 893 port buffers, 348 clock gate clones, 155 in the tile and bank clock chains) against the 36,000 that issue 9 sets for it; sign-off's size check counts the synthesized netlist, 33,806 cells, and passes. Four attempts were judged at placement or at the clock stage (runs K1 to K4): ordering the scan chains by clock leaf took 1,573 cells off the clock stage and is in the flow (run P14: 44,891 own standard cells in its final database, 3,511 of them hold buffers; not signed off); keeping no buffers from global placement (+4,316 cells), leading the input port registers' leaves (+186 hold buffers) and delay cells in the leaf balance (-769 cells, but registers spread over 160 ps) did not serve. What limits the count: after global placement the synthesized netlist alone is about 28,000 cells and its buffers about 5,700, the port buffers 893, the tree without its balance chains about 1,500, and the 600 `in_data` bits each take hold buffers at their port, so 36,000 would need a smaller synthesized netlist or a tree that needs no balance chains. The block is about 357,000 cells against the customer's estimate of about 186,000 (tile 38,810 against 21,000, within its 42,000 ceiling).
+- The top's own logic is 46,382 cells routed in E4 (46,310 own standard cells by `tools/cell_census.tcl`: 27,965 of the synthesized netlist, 5,706 buffers kept by global placement, 4,955 hold buffers, 4,009 cells of the clock tree and its leaf balance, 2,279 repair buffers, 893 port buffers, 348 clock gate clones, 155 in the tile and bank clock chains) against the 36,000 that issue 9 sets for it; sign-off's size check counts the synthesized netlist, 33,806 cells, and passes. Four attempts were judged at placement or at the clock stage (runs K1 to K4): ordering the scan chains by clock leaf took 1,573 cells off the clock stage and is in the flow (run P14: 44,891 own standard cells in its final database, 3,511 of them hold buffers; E5, its ECO, 44,906 and signed off in S11; the clean run M1 45,396 with 3,950 hold buffers); keeping no buffers from global placement (+4,316 cells), leading the input port registers' leaves (+186 hold buffers) and delay cells in the leaf balance (-769 cells, but registers spread over 160 ps) did not serve. What limits the count: after global placement the synthesized netlist alone is about 28,000 cells and its buffers about 5,700, the port buffers 893, the tree without its balance chains about 1,500, and the 600 `in_data` bits each take hold buffers at their port, so 36,000 would need a smaller synthesized netlist or a tree that needs no balance chains. A lead not yet tried: the flow's hold repairs time the input ports against a reference register chosen with SS and FF loaded together, which can lie earlier at FF than the one sign-off's single-corner sessions choose (13.9 ps in M1 between two sessions of the flow), so they may buffer port paths that sign-off would pass. The block is about 357,000 cells against the customer's estimate of about 186,000 (tile 38,810 against 21,000, within its 42,000 ceiling).
 - The banks' clocks still run in every cycle. Gating them would cut about two thirds of the banks' 449 mW and widen the drop's margin, and it is not done.
 - Sign-off reads its DRC deck on the windows that it draws: 36 of the tile's 100 and 292 of the die's 1,457 (S6, S9, R2, R4). In the tile, 64 of its 11,189 RTL compare points (pre-sum registers) rest on 20,000 random cycles rather than a proof.
-- The LMS counters' saturation is tested only by a run of 5.4 million clocks that is too long for the bench list (see doc/verification.rst).
 - Three mutants of the tile survive sign-off's mutation check. Each changes only the enable of a clock gate and no port, and the bench may not reach inside the design. The engine clock gate check (`make gate-check`, in CI), a checker bound into every tile, failed on each of them applied as a patch to a copy of the RTL (the second in three runs of an earlier build of the check), and its self-test applies the first.
 - The scan shift simulation uses copies of the kit's cell models that drive flop outputs in the nonblocking region, and Verilator simulates two states (doc/own_sims.rst).
 - In flat timing the port delays count from the mean clock arrival of every register in the session, tile registers included, so its port paths are not directly comparable with the top's own sign-off (doc/own_checks.rst).
-- `make signoff` has not been run end to end from a clean checkout on an empty build folder. One after another, its four sign-off runs take about five and a half hours and its builds about six more, longer than a working session, so from commit ea50c4a the sign-off runs run side by side after the builds, and from commit 9005af1 the tile's two before the top's two (run S10 showed that a top's run needs its tile's run for its levels check and the tiles' power). A run from a clean clone on an empty build folder was started at commit ea50c4a and resumed from its saved stages at commits ba7255e and 976547c: its tile equals run T8 (netlist, views and figures), and its top has passed its global route stage (setup +2.4 ps, hold -0.6 ps by the stage's estimates); its detailed routing was stopped after about a quarter of an hour, because it could not end before the session's work was landed, and the run goes on from the saved global route at the head of main. The steps of release 1.0 were run one by one for runs E4 and V4 (the top's stages from P13's saved routed database on), with S6, S7, S9, R1, R2 and R4.
-- No top built by the flow at the head of main is signed off. P14's run S10 failed (electrical, and levels for want of the tile's run in its build folder), and E5, built with the ECO's fix, has passed only a partial run (slack, electrical, clocks, parasitics, corners). The signed-off top is release 1.0's (E4, V4).
+- `make signoff` has not been run end to end from a clean checkout on an empty build folder. Its builds take about eight hours and its sign-off runs about four more, longer than a working session, so the clean run M1 is resumed by make from its saved stages in each session. At commit 1b887cb it has built the tile, the tile's Vt recovery and the top to its final database; the top's Vt recovery, the four sign-off runs, the long run and the own checks remain. Its top is a new layout, so its sign-off runs are to be made with `SIGNOFF_FLAGS=--record` (the record check compares a run's figures with runs/signoff.csv within 2%) and the file committed from that run. The steps of release 1.0 were run one by one (E4, V4, S6, S7, S9, R1, R2, R4).
+- The top signed off with the flow nearest the head of main is E5 (S11); it was built before commits 9801dd3 and 1b887cb, and it has no Vt recovery. No recovered top of the head's flow is signed off.
+- The flow's sessions load SS and FF together, and `at_mean_arrival` then refers the ports' delays to the register nearest both means, while each of sign-off's timing sessions loads one corner and chooses the register nearest that corner's mean. Port-path hold in the flow's reports can therefore differ from sign-off's by some picoseconds: in M1 the Vt stage reads -5.5 ps on the scan enable's path to `u_collector.rotator.captured[44]_reg/SE` with the scan inputs released, where a session of FF alone reads +12.1 ps. The flow's figures for port paths are judged by sign-off's, and the flow does not yet time its hold repairs against the single-corner reference.
 - The top's stages are not exactly repeatable. The clean run's clock stage, on the same placed database as P14's and at the same 12 threads, mirrored 15,387 cells against P14's 15,384 in its last detailed placement, with every other line of its log equal, and the global route stages that followed diverged (P14: setup +30.4 ps and hold +9.7 ps at the end of the stage; the clean run: +2.4 ps and -0.6 ps). So the clean run will not reproduce P14 or E5, and it is judged on its own figures. The cause inside the placer was not found.
 
 ## Using the repository
 
 The test command is `make ci` (what `.ci/run` calls). It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the four-state simulations and their self-test, the engine clock gate check and its self-test, the tile through global placement with the floorplan check and its self-test, the tile's views from placement, the top's synthesis, and `signoff run --early` on both levels.
 
-`make signoff` builds every level from a clean checkout to GDS, recovers the Vt of the tile (`make vt-tile`) and of the top (`make vt-top`), runs `signoff run` on the closed and the recovered tile side by side (`signoff/dfe_tile.toml`, `signoff/dfe_tile_rvt.toml`) and then on the closed and the recovered top (`signoff/dfe_top.toml`, `signoff/dfe_top_rvt.toml`), each at `SIGNOFF_JOBS` jobs (6 unless given), since a top's run reads its tile's run, and then the project's own checks: flat timing across the hierarchy in OpenSTA, utilization, clock latency and skew of each level, the Vt mix of each partition, the scan shift simulation of every chain, the four-state simulation after reset and the engine clock gate check (doc/own_checks.rst, doc/own_sims.rst). It fails when any step fails, and only SIGNOFF PASS counts as a pass of the sign-off steps. The SDC sets no clock-path slew limit, so the clock-path slew script that the statement of work asks for where it does is not written, and signoff's own clock slew limit applies.
+`make signoff` builds every level from a clean checkout to GDS, recovers the Vt of the tile (`make vt-tile`) and of the top (`make vt-top`), runs `signoff run` on the closed and the recovered tile side by side (`signoff/dfe_tile.toml`, `signoff/dfe_tile_rvt.toml`) and then on the closed and the recovered top (`signoff/dfe_top.toml`, `signoff/dfe_top_rvt.toml`), each at `SIGNOFF_JOBS` jobs (6 unless given) and with `SIGNOFF_FLAGS` added (`--record` after a change that moves the figures), since a top's run reads its tile's run, with the testbench's long run (`make saturation`) beside the tile's runs, and then the project's own checks: flat timing across the hierarchy in OpenSTA, utilization, clock latency and skew of each level, the Vt mix of each partition, the scan shift simulation of every chain, the four-state simulation after reset and the engine clock gate check (doc/own_checks.rst, doc/own_sims.rst). It fails when any step fails, and only SIGNOFF PASS counts as a pass of the sign-off steps. The SDC sets no clock-path slew limit, so the clock-path slew script that the statement of work asks for where it does is not written, and signoff's own clock slew limit applies.
 
-Other targets: `make synth|floorplan|global_place|place|clock|global_route|route|eco|final BLOCK=dfe_tile|dfe_top` and `make eco_vt BLOCK=dfe_top` (the final stage of the top takes the database of `eco_vt`, see doc/flow_top.rst), where the tile runs at `TILE_THREADS` (4) and the top at `TOP_THREADS` (12, as runs P12 and P13; runs P10 and E1 were made at 8), the counts that the runs were made with, because the router's result depends on them; `make views BLOCK=dfe_tile`, `make vt-tile` and `make vt-top` (the Vt recovery of each level, into build/BLOCK/vt/), `make handoff` (the hand-off views of the recovered block, into build/handoff/, see doc/integration.rst), `make picture|routed-picture BLOCK=...`, `make check-floorplan BLOCK=... STAGE=...`, `make own-checks`, `make own-checks-selftest`, `make fourstate`, `make gate-check`, `make scan-sim BLOCK=...`. Results land under build/, which may be a link to a cache folder. See doc/flow.rst and doc/flow_top.rst.
+Other targets: `make synth|floorplan|global_place|place|clock|global_route|route|eco|final BLOCK=dfe_tile|dfe_top` and `make eco_vt BLOCK=dfe_top` (the final stage of the top takes the database of `eco_vt`, see doc/flow_top.rst), where the tile runs at `TILE_THREADS` (4) and the top at `TOP_THREADS` (12, as runs P12 and P13; runs P10 and E1 were made at 8), the counts that the runs were made with, because the router's result depends on them; `make views BLOCK=dfe_tile`, `make vt-tile` and `make vt-top` (the Vt recovery of each level, into build/BLOCK/vt/), `make handoff` (the hand-off views of the recovered block, into build/handoff/, see doc/integration.rst), `make picture|routed-picture BLOCK=...`, `make check-floorplan BLOCK=... STAGE=...`, `make own-checks`, `make own-checks-selftest`, `make fourstate`, `make gate-check`, `make saturation`, `make scan-sim BLOCK=...`. Results land under build/, which may be a link to a cache folder. See doc/flow.rst and doc/flow_top.rst.
 
 Tools needed: the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), Yosys with read_slang, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout with its Python module, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 
