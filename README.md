@@ -10,7 +10,7 @@ The picture shows the routed top of run E4 (run P13 with the two-stage ECO): the
 
 ## Targets and results
 
-This README's figures and its lists of what is closed and open stand as of the commit that last changed this file. The tile's signed-off figures come from run T8 (built by the flow of commit 8503a6f, figures of commit 4376d6e) and its sign-off run S6 (SIGNOFF PASS on the current RTL); its Vt recovery V1 is signed off in S7 and passed the release bars in R1. The top's figures come from run E4 (run P13 of the RTL of commit 722902d and the flow of commits f49ac47 and 6f128e5, with the ECO stages of commit 4abfe8f, built at 12 threads with the tile of T8) and its sign-off run S9 (SIGNOFF PASS); its Vt recovery V4 (commit 0875e44) has sign-off run R2 (SIGNOFF PASS) and passed the release bars in run R4, and the hand-off views of run H2 come from V4 and V1. The flow at the head of main differs from the one that built those figures in the top's clock stage (scan chains ordered by clock leaf, commit 85966e4), its global route stage (a setup margin for the hold repair, commit e87f226), its ECO (the slew repair's estimate of the nets it changes at 1.2 times the layers' resistance and capacitance, commit 67add04, and those nets estimated again at the platform's before the hold repair, commit 9801dd3), its Vt stage (hold misses mended by slower flavours, commit 9801dd3) and its Vt recovery (the cells on the clock nets of the ports' reference registers left alone, commit 1b887cb). Run E5, the top of run P14 (the first two changes) with the ECO of commit 67add04, is signed off in run S11 (SIGNOFF PASS, 29 checks, `--record`): setup +6.2 ps, hold +2.4 ps, worst slew 287.0 ps, the drop 1.435% on VDD and 1.351% on VSS, 587.9 mW, 44,906 own standard cells. E5 has no Vt recovery or hand-off views, so it is not a release. Run M1, the clean run of `make signoff` (a clone on an empty build folder, resumed by make from its saved stages), has built the tile (equal to T8 and V1) and the top to its final database at commits 7b27976 to 99c77ac: setup +11.4 ps, hold +5.2 ps, 45,396 own standard cells, scan shift passed; its top's Vt recovery was running at commit 1b887cb when these figures were written, and none of its sign-off runs has been made. P14's own sign-off run S10 failed (electrical, and levels for want of the tile's run in its build folder). Release 1.0 (tag `release-1.0`, commit 0234c80) is the signed-off state. Earlier runs (P10 to P13, S4, S5, S8, E1 to E3, C1, G1 to G3, V2, V3, H1) are described in runs/index.rst. The release note is doc/release.rst.
+This README's figures and its lists of what is closed and open stand as of the commit that last changed this file. The tile's signed-off figures come from run T8 (built by the flow of commit 8503a6f, figures of commit 4376d6e) and its sign-off run S6 (SIGNOFF PASS on the current RTL); its Vt recovery V1 is signed off in S7 and passed the release bars in R1. The top's figures come from run E4 (run P13 of the RTL of commit 722902d and the flow of commits f49ac47 and 6f128e5, with the ECO stages of commit 4abfe8f, built at 12 threads with the tile of T8) and its sign-off run S9 (SIGNOFF PASS); its Vt recovery V4 (commit 0875e44) has sign-off run R2 (SIGNOFF PASS) and passed the release bars in run R4, and the hand-off views of run H2 come from V4 and V1. The flow at the head of main differs from the one that built those figures in the top's clock stage (scan chains ordered by clock leaf, commit 85966e4), its global route stage (a setup margin for the hold repair, commit e87f226), its ECO (the slew repair's estimate of the nets it changes at 1.2 times the layers' resistance and capacitance, commit 67add04, and those nets estimated again at the platform's before the hold repair, commit 9801dd3), its Vt stage (hold misses mended by slower flavours, commit 9801dd3) and its Vt recovery (the cells on the clock nets of the ports' reference registers left alone, commit 1b887cb). Run E5, the top of run P14 (the first two changes) with the ECO of commit 67add04, is signed off in run S11 (SIGNOFF PASS, 29 checks, `--record`): setup +6.2 ps, hold +2.4 ps, worst slew 287.0 ps, the drop 1.435% on VDD and 1.351% on VSS, 587.9 mW, 44,906 own standard cells. E5 has no Vt recovery or hand-off views, so it is not a release. Run M1, the clean run of `make signoff` (a clone on an empty build folder, resumed by make from its saved stages), has built the tile (equal to T8 and V1), the top to its final database at commits 7b27976 to 99c77ac (setup +11.4 ps, hold +5.2 ps, 45,396 own standard cells; scan shift and flat timing passed) and the top's Vt recovery at commit 1b887cb (36.0% RVT, 0.9% SLVT, setup +11.6 ps, hold +5.2 ps in both modes); none of its sign-off runs has been made. P14's own sign-off run S10 failed (electrical, and levels for want of the tile's run in its build folder). Release 1.0 (tag `release-1.0`, commit 0234c80) is the signed-off state. Earlier runs (P10 to P13, S4, S5, S8, E1 to E3, C1, G1 to G3, V2, V3, H1) are described in runs/index.rst. The release note is doc/release.rst.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -48,9 +48,10 @@ Open, each with a row of its own in signoff/pending where it is a target of the 
 - Three mutants of the tile survive sign-off's mutation check. Each changes only the enable of a clock gate and no port, and the bench may not reach inside the design. The engine clock gate check (`make gate-check`, in CI), a checker bound into every tile, failed on each of them applied as a patch to a copy of the RTL (the second in three runs of an earlier build of the check), and its self-test applies the first.
 - The scan shift simulation uses copies of the kit's cell models that drive flop outputs in the nonblocking region, and Verilator simulates two states (doc/own_sims.rst).
 - In flat timing the port delays count from the mean clock arrival of every register in the session, tile registers included, so its port paths are not directly comparable with the top's own sign-off (doc/own_checks.rst).
-- `make signoff` has not been run end to end from a clean checkout on an empty build folder. Its builds take about eight hours and its sign-off runs about four more, longer than a working session, so the clean run M1 is resumed by make from its saved stages in each session. At commit 1b887cb it has built the tile, the tile's Vt recovery and the top to its final database; the top's Vt recovery, the four sign-off runs, the long run and the own checks remain. Its top is a new layout, so its sign-off runs are to be made with `SIGNOFF_FLAGS=--record` (the record check compares a run's figures with runs/signoff.csv within 2%) and the file committed from that run. The steps of release 1.0 were run one by one (E4, V4, S6, S7, S9, R1, R2, R4).
+- `make signoff` has not been run end to end from a clean checkout on an empty build folder. Its builds take about eight hours and its sign-off runs about four more, longer than a working session, so the clean run M1 is resumed by make from its saved stages in each session. At commit 1b887cb it has built every level and both Vt recoveries; the four sign-off runs, the long run and the own checks remain (of the own checks, scan shift and flat timing of the closed top have passed on it). Its top is a new layout, so its sign-off runs are to be made with `SIGNOFF_FLAGS=--record` (the record check compares a run's figures with runs/signoff.csv within 2%) and the file committed from that run. The steps of release 1.0 were run one by one (E4, V4, S6, S7, S9, R1, R2, R4).
 - The top signed off with the flow nearest the head of main is E5 (S11); it was built before commits 9801dd3 and 1b887cb, and it has no Vt recovery. No recovered top of the head's flow is signed off.
 - The flow's sessions load SS and FF together, and `at_mean_arrival` then refers the ports' delays to the register nearest both means, while each of sign-off's timing sessions loads one corner and chooses the register nearest that corner's mean. Port-path hold in the flow's reports can therefore differ from sign-off's by some picoseconds: in M1 the Vt stage reads -5.5 ps on the scan enable's path to `u_collector.rotator.captured[44]_reg/SE` with the scan inputs released, where a session of FF alone reads +12.1 ps. The flow's figures for port paths are judged by sign-off's, and the flow does not yet time its hold repairs against the single-corner reference.
+- The extraction steps do not check that the SPEF they wrote is whole: in M1 a full disk cut the recovered top's SPEF to 18 MB while the extraction's log read complete (the folder was built again).
 - The top's stages are not exactly repeatable. The clean run's clock stage, on the same placed database as P14's and at the same 12 threads, mirrored 15,387 cells against P14's 15,384 in its last detailed placement, with every other line of its log equal, and the global route stages that followed diverged (P14: setup +30.4 ps and hold +9.7 ps at the end of the stage; the clean run: +2.4 ps and -0.6 ps). So the clean run will not reproduce P14 or E5, and it is judged on its own figures. The cause inside the placer was not found.
 
 ## Using the repository
