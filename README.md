@@ -39,7 +39,7 @@ This README's figures and its lists of what is closed and open stand as of the c
 
 ## What is closed and what is open
 
-Closed: both levels, closed and recovered, each signed off in its own runs (SIGNOFF PASS: S6 on the closed tile of T8 on the current RTL, S7 on the recovered tile and R1, the release bars on it; S9 on the closed top of run E4, R2 on the recovered top of run V4 and R4, the release bars on it), the specification (doc/), the reference model and testbench, the RTL at full size with `TILE_ENGINES` = 4 and its freeze, constraints for modes `func` and `shift` at both levels, the make flow from RTL to GDS at both levels with the top's ECO (slew and hold repair on the routed wires, then setup by Vt swaps that change no wire; at the head of main the slew repair estimates the nets it changes pessimistically, and no signed-off top has yet been built with that), flat timing across the hierarchy at SS and FF in both modes on the closed and on the recovered levels, the Vt recovery of both levels (36.0% RVT in each partition, the tile's SLVT 2.3% and the top's 0.6%), the hand-off views from the recovered databases (`make handoff`, run H2), the scan shift simulation of the recovered netlists, the project's own checks and simulations, the testbench's long run of 5.4 million clocks for the LMS counters' saturation and the frame count's wrap (`make saturation`, passed at commit 7b27976 in 59 minutes, with a self-test on RTL whose counters wrap; run by `make signoff`, not by CI or the sign-off command), and CI.
+Closed: both levels, closed and recovered, each signed off in its own runs (SIGNOFF PASS: S6 on the closed tile of T8 on the current RTL, S7 on the recovered tile and R1, the release bars on it; S9 on the closed top of run E4, R2 on the recovered top of run V4 and R4, the release bars on it; S11 on the closed top of run E5, built with the ECO of commit 67add04 and not recovered), the specification (doc/), the reference model and testbench, the RTL at full size with `TILE_ENGINES` = 4 and its freeze, constraints for modes `func` and `shift` at both levels, the make flow from RTL to GDS at both levels with the top's ECO (slew and hold repair on the routed wires, then setup by Vt swaps that change no wire; at the head of main the slew repair estimates the nets it changes pessimistically, and no signed-off top has yet been built with that), flat timing across the hierarchy at SS and FF in both modes on the closed and on the recovered levels, the Vt recovery of both levels (36.0% RVT in each partition, the tile's SLVT 2.3% and the top's 0.6%), the hand-off views from the recovered databases (`make handoff`, run H2), the scan shift simulation of the recovered netlists, the project's own checks and simulations, the testbench's long run of 5.4 million clocks for the LMS counters' saturation and the frame count's wrap (`make saturation`, passed at commit 7b27976 in 59 minutes, with a self-test on RTL whose counters wrap; run by `make signoff`, not by CI or the sign-off command), and CI.
 
 Open, each with a row of its own in signoff/pending where it is a target of the issues (no sign-off check fails):
 - The top's own logic is 46,382 cells routed in E4 (46,310 own standard cells by `tools/cell_census.tcl`: 27,965 of the synthesized netlist, 5,706 buffers kept by global placement, 4,955 hold buffers, 4,009 cells of the clock tree and its leaf balance, 2,279 repair buffers, 893 port buffers, 348 clock gate clones, 155 in the tile and bank clock chains) against the 36,000 that issue 9 sets for it; sign-off's size check counts the synthesized netlist, 33,806 cells, and passes. Four attempts were judged at placement or at the clock stage (runs K1 to K4): ordering the scan chains by clock leaf took 1,573 cells off the clock stage and is in the flow (run P14: 44,891 own standard cells in its final database, 3,511 of them hold buffers; E5, its ECO, 44,906 and signed off in S11; the clean run M1 45,396 with 3,950 hold buffers); keeping no buffers from global placement (+4,316 cells), leading the input port registers' leaves (+186 hold buffers) and delay cells in the leaf balance (-769 cells, but registers spread over 160 ps) did not serve. What limits the count: after global placement the synthesized netlist alone is about 28,000 cells and its buffers about 5,700, the port buffers 893, the tree without its balance chains about 1,500, and the 600 `in_data` bits each take hold buffers at their port, so 36,000 would need a smaller synthesized netlist or a tree that needs no balance chains. A lead not yet tried: the flow's hold repairs time the input ports against a reference register chosen with SS and FF loaded together, which can lie earlier at FF than the one sign-off's single-corner sessions choose (13.9 ps in M1 between two sessions of the flow), so they may buffer port paths that sign-off would pass. The block is about 357,000 cells against the customer's estimate of about 186,000 (tile 38,810 against 21,000, within its 42,000 ceiling).
