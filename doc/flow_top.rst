@@ -119,6 +119,16 @@ front of functional loads, where it judges a buffer's delay at FF. With the marg
 after the hold repair (one of those cells came back all the same), and +30.4 ps after the second setup
 repair, with hold at +9.7 ps at FF.
 
+The port delays count from the register that ``at_mean_arrival`` finds nearest the mean clock arrival
+when the SDC is read, and a database carries no parasitics. The global route stage, the ECO and the Vt
+stage therefore read the SDC again once the wires are estimated (global route) or the SPEF is read (ECO
+and Vt stage, which then read the SPEF once more, since a load that the SDC sets after the SPEF is timed
+wrongly until the SPEF is read again). Before this, those stages chose the reference on timing without
+wires: M1's Vt stage read -2.7 ps of hold at FF on port paths that read +5.2 ps with the SDC read after
+the SPEF, and on M1's clock stage database the global route stage with the re-read put 674 hold buffers
+on chains from input ports where M1's had put 1,207 (run K5, a trial at 4 threads). No top has been
+built with the re-read yet.
+
 Ports are buffered in the global placement stage with the scan ports released from case analysis,
 because ``buffer_ports`` skips inputs under case analysis and left ``scan_en`` and the 16 ``scan_in``
 ports of run P12 without a buffer. The stage then fails if any port other than ``clk`` (and inputs that

@@ -28,6 +28,13 @@ estimate_parasitics -global_routing
 foreach corner {SS FF} {
   read_spef -corner $corner $build_dir/route.spef
 }
+# The SDC's reference register for the port delays is chosen from the timing at the moment the SDC is read, so it
+# is read again on the extracted wires (the first read, above, had no wires), and the SPEF after it, because a
+# load that the SDC sets after the SPEF is timed wrongly until the SPEF is read again.
+read_constraints $sdc_func
+foreach corner {SS FF} {
+  read_spef -corner $corner $build_dir/route.spef
+}
 report_corner_timing eco_before
 
 # repair

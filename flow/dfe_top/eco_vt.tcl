@@ -16,10 +16,11 @@ set eco_vt_setup_margin 5
 set eco_vt_tile_input_margin 40
 set eco_vt_rounds 12
 # Hold misses left after the ECO's reroute are mended the other way, by swapping cells of their paths to a slower
-# flavour (SL to L, L to R). Input port paths move between sessions because the ports' delays refer to the
-# register that at_mean_arrival finds nearest the mean at SS and FF together, and another register can be chosen
-# after a small change: the ECO saw the scan enable's paths meet hold, and this stage read -5.5 ps on them with
-# its reference's early arrival at FF 17.5 ps before that of the register which a session of FF alone chooses.
+# flavour (SL to L, L to R). Input port paths moved between sessions of run M1 because the ports' delays refer to
+# the register that at_mean_arrival finds nearest the mean when the SDC is read, and this stage read the SDC before
+# the SPEF, on timing without wires: the ECO saw the scan enable's paths meet hold, and this stage read -5.5 ps on
+# them with its reference's early arrival at FF 17.5 ps before that of the register which a session of FF alone,
+# with the SPEF read first, chooses (run K5). The SDC is now read again after the SPEF.
 set eco_vt_hold_margin 2
 
 read_top_libraries {SS FF}
@@ -28,6 +29,11 @@ set ::clock_tree_built 1
 read_constraints $sdc_func
 source $platform_dir/setRC.tcl
 # parasitics of the ECO's database, extracted in a session of their own (make rule build/dfe_top/eco.spef)
+foreach corner {SS FF} {
+  read_spef -corner $corner $build_dir/eco.spef
+}
+# the SDC again on the extracted wires, for its reference register, and the SPEF after it, for the SDC's loads
+read_constraints $sdc_func
 foreach corner {SS FF} {
   read_spef -corner $corner $build_dir/eco.spef
 }

@@ -20,6 +20,11 @@ foreach {layer adjustment} $routing_adjustments {
 pin_access
 route_globally $report_dir/congestion.rpt
 estimate_parasitics -global_routing
+# The SDC's reference register for the port delays (at_mean_arrival) is chosen from the timing at the moment the
+# SDC is read, and a database carries no parasitics, so the SDC read above chose it on timing without wires. It is
+# read again once the wires are estimated. On the clock stage database of run M1 (trial K5) the stage then put 674
+# hold buffers on chains from input ports where it had put 1,207, and 3,360 in all against 3,892.
+read_constraints $sdc_func
 report_corner_timing global_route_routed
 
 # repair against the routed wires

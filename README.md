@@ -10,7 +10,7 @@ The picture shows the routed top of run E4 (run P13 with the two-stage ECO): the
 
 ## Targets and results
 
-This README's figures and its lists of what is closed and open stand as of the commit that last changed this file. The tile's signed-off figures come from run T8 (built by the flow of commit 8503a6f, figures of commit 4376d6e) and its sign-off run S6 (SIGNOFF PASS on the current RTL); its Vt recovery V1 is signed off in S7 and passed the release bars in R1. The top's figures come from run E4 (run P13 of the RTL of commit 722902d and the flow of commits f49ac47 and 6f128e5, with the ECO stages of commit 4abfe8f, built at 12 threads with the tile of T8) and its sign-off run S9 (SIGNOFF PASS); its Vt recovery V4 (commit 0875e44) has sign-off run R2 (SIGNOFF PASS) and passed the release bars in run R4, and the hand-off views of run H2 come from V4 and V1. The flow at the head of main differs from the one that built those figures in the top's clock stage (scan chains ordered by clock leaf, commit 85966e4), its global route stage (a setup margin for the hold repair, commit e87f226), its ECO (the slew repair's estimate of the nets it changes at 1.2 times the layers' resistance and capacitance, commit 67add04, and those nets estimated again at the platform's before the hold repair, commit 9801dd3), its Vt stage (hold misses mended by slower flavours, commit 9801dd3) and its Vt recovery (the cells on the clock nets of the ports' reference registers left alone, commit 1b887cb). Run E5, the top of run P14 (the first two changes) with the ECO of commit 67add04, is signed off in run S11 (SIGNOFF PASS, 29 checks, `--record`): setup +6.2 ps, hold +2.4 ps, worst slew 287.0 ps, the drop 1.435% on VDD and 1.351% on VSS, 587.9 mW, 44,906 own standard cells. E5 has no Vt recovery or hand-off views, so it is not a release. Run M1, the clean run of `make signoff` (a clone on an empty build folder, resumed by make from its saved stages), has built the tile (equal to T8 and V1), the top to its final database at commits 7b27976 to 99c77ac (setup +11.4 ps, hold +5.2 ps, 45,396 own standard cells; scan shift and flat timing passed) and the top's Vt recovery at commit 1b887cb (36.0% RVT, 0.9% SLVT, setup +11.6 ps, hold +5.2 ps in both modes); none of its sign-off runs has been made. P14's own sign-off run S10 failed (electrical, and levels for want of the tile's run in its build folder). Release 1.0 (tag `release-1.0`, commit 0234c80) is the signed-off state. Earlier runs (P10 to P13, S4, S5, S8, E1 to E3, C1, G1 to G3, V2, V3, H1) are described in runs/index.rst. The release note is doc/release.rst.
+This README's figures and its lists of what is closed and open stand as of the commit that last changed this file. The tile's signed-off figures come from run T8 (built by the flow of commit 8503a6f, figures of commit 4376d6e) and its sign-off run S6 (SIGNOFF PASS on the current RTL); its Vt recovery V1 is signed off in S7 and passed the release bars in R1. The top's figures come from run E4 (run P13 of the RTL of commit 722902d and the flow of commits f49ac47 and 6f128e5, with the ECO stages of commit 4abfe8f, built at 12 threads with the tile of T8) and its sign-off run S9 (SIGNOFF PASS); its Vt recovery V4 (commit 0875e44) has sign-off run R2 (SIGNOFF PASS) and passed the release bars in run R4, and the hand-off views of run H2 come from V4 and V1. The flow at the head of main differs from the one that built those figures in the top's clock stage (scan chains ordered by clock leaf, commit 85966e4), its global route stage (a setup margin for the hold repair, commit e87f226), its ECO (the slew repair's estimate of the nets it changes at 1.2 times the layers' resistance and capacitance, commit 67add04, and those nets estimated again at the platform's before the hold repair, commit 9801dd3), its Vt stage (hold misses mended by slower flavours, commit 9801dd3) its Vt recovery (the cells on the clock nets of the ports' reference registers left alone, commit 1b887cb), and in its global route stage, ECO and Vt stage, which read the SDC again once the wires are estimated or read (run K5; no top built with it yet). Run E5, the top of run P14 (the first two changes) with the ECO of commit 67add04, is signed off in run S11 (SIGNOFF PASS, 29 checks, `--record`): setup +6.2 ps, hold +2.4 ps, worst slew 287.0 ps, the drop 1.435% on VDD and 1.351% on VSS, 587.9 mW, 44,906 own standard cells. E5 has no Vt recovery or hand-off views, so it is not a release. Run M1, the clean run of `make signoff` (a clone on an empty build folder, resumed by make from its saved stages), has built the tile (equal to T8 and V1), the top to its final database at commits 7b27976 to 99c77ac (setup +11.4 ps, hold +5.2 ps, 45,396 own standard cells; scan shift and flat timing passed) and the top's Vt recovery at commit 1b887cb (36.0% RVT, 0.9% SLVT, setup +11.6 ps, hold +5.2 ps in both modes); none of its sign-off runs has been made. P14's own sign-off run S10 failed (electrical, and levels for want of the tile's run in its build folder). Release 1.0 (tag `release-1.0`, commit 0234c80) is the signed-off state. Earlier runs (P10 to P13, S4, S5, S8, E1 to E3, C1, G1 to G3, V2, V3, H1) are described in runs/index.rst. The release note is doc/release.rst.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -42,7 +42,7 @@ This README's figures and its lists of what is closed and open stand as of the c
 Closed: both levels, closed and recovered, each signed off in its own runs (SIGNOFF PASS: S6 on the closed tile of T8 on the current RTL, S7 on the recovered tile and R1, the release bars on it; S9 on the closed top of run E4, R2 on the recovered top of run V4 and R4, the release bars on it; S11 on the closed top of run E5, built with the ECO of commit 67add04 and not recovered), the specification (doc/), the reference model and testbench, the RTL at full size with `TILE_ENGINES` = 4 and its freeze, constraints for modes `func` and `shift` at both levels, the make flow from RTL to GDS at both levels with the top's ECO (slew and hold repair on the routed wires, then setup by Vt swaps that change no wire; at the head of main the slew repair estimates the nets it changes pessimistically, and no signed-off top has yet been built with that), flat timing across the hierarchy at SS and FF in both modes on the closed and on the recovered levels, the Vt recovery of both levels (36.0% RVT in each partition, the tile's SLVT 2.3% and the top's 0.6%), the hand-off views from the recovered databases (`make handoff`, run H2), the scan shift simulation of the recovered netlists, the project's own checks and simulations, the testbench's long run of 5.4 million clocks for the LMS counters' saturation and the frame count's wrap (`make saturation`, passed at commit 7b27976 in 59 minutes, with a self-test on RTL whose counters wrap; run by `make signoff`, not by CI or the sign-off command), and CI.
 
 Open, each with a row of its own in signoff/pending where it is a target of the issues (no sign-off check fails):
-- The top's own logic is 46,382 cells routed in E4 (46,310 own standard cells by `tools/cell_census.tcl`: 27,965 of the synthesized netlist, 5,706 buffers kept by global placement, 4,955 hold buffers, 4,009 cells of the clock tree and its leaf balance, 2,279 repair buffers, 893 port buffers, 348 clock gate clones, 155 in the tile and bank clock chains) against the 36,000 that issue 9 sets for it; sign-off's size check counts the synthesized netlist, 33,806 cells, and passes. Four attempts were judged at placement or at the clock stage (runs K1 to K4): ordering the scan chains by clock leaf took 1,573 cells off the clock stage and is in the flow (run P14: 44,891 own standard cells in its final database, 3,511 of them hold buffers; E5, its ECO, 44,906 and signed off in S11; the clean run M1 45,396 with 3,950 hold buffers); keeping no buffers from global placement (+4,316 cells), leading the input port registers' leaves (+186 hold buffers) and delay cells in the leaf balance (-769 cells, but registers spread over 160 ps) did not serve. What limits the count: after global placement the synthesized netlist alone is about 28,000 cells and its buffers about 5,700, the port buffers 893, the tree without its balance chains about 1,500, and the 600 `in_data` bits each take hold buffers at their port, so 36,000 would need a smaller synthesized netlist or a tree that needs no balance chains. A lead not yet tried: the flow's hold repairs time the input ports against a reference register chosen with SS and FF loaded together, which can lie earlier at FF than the one sign-off's single-corner sessions choose (13.9 ps in M1 between two sessions of the flow), so they may buffer port paths that sign-off would pass. The block is about 357,000 cells against the customer's estimate of about 186,000 (tile 38,810 against 21,000, within its 42,000 ceiling).
+- The top's own logic is 46,382 cells routed in E4 (46,310 own standard cells by `tools/cell_census.tcl`: 27,965 of the synthesized netlist, 5,706 buffers kept by global placement, 4,955 hold buffers, 4,009 cells of the clock tree and its leaf balance, 2,279 repair buffers, 893 port buffers, 348 clock gate clones, 155 in the tile and bank clock chains) against the 36,000 that issue 9 sets for it; sign-off's size check counts the synthesized netlist, 33,806 cells, and passes. Four attempts were judged at placement or at the clock stage (runs K1 to K4): ordering the scan chains by clock leaf took 1,573 cells off the clock stage and is in the flow (run P14: 44,891 own standard cells in its final database, 3,511 of them hold buffers; E5, its ECO, 44,906 and signed off in S11; the clean run M1 45,396 with 3,950 hold buffers); keeping no buffers from global placement (+4,316 cells), leading the input port registers' leaves (+186 hold buffers) and delay cells in the leaf balance (-769 cells, but registers spread over 160 ps) did not serve. What limits the count: after global placement the synthesized netlist alone is about 28,000 cells and its buffers about 5,700, the port buffers 893, the tree without its balance chains about 1,500, and the 600 `in_data` bits each take hold buffers at their port, so 36,000 would need a smaller synthesized netlist or a tree that needs no balance chains. Run K5 measured the hold buffers' own budget on M1's extraction at FF: with 10 ps kept, their paths' slack would pay for at most 872 of its 3,924 HB cells (451 of them on input port paths), so even a top without any hold buffer would hold about 41,400 own cells. It found why the global route stage buffers port paths that extraction passes by 40 to 70 ps: the stage read the SDC before any wire was estimated, so `at_mean_arrival` chose the ports' reference register on timing without wires; read again on the estimated wires (trial K5 on M1's clock stage database, at 4 threads), the stage put 674 hold buffers on chains from input ports instead of 1,207, and its database held 44,763 own cells against M1's 45,300 at the same point. That re-read is in the global route stage, the ECO and the Vt stage at the head of main; no top has been built with it yet. The block is about 357,000 cells against the customer's estimate of about 186,000 (tile 38,810 against 21,000, within its 42,000 ceiling).
 - The banks' clocks still run in every cycle. Gating them would cut about two thirds of the banks' 449 mW and widen the drop's margin, and it is not done.
 - Sign-off reads its DRC deck on the windows that it draws: 36 of the tile's 100 and 292 of the die's 1,457 (S6, S9, R2, R4). In the tile, 64 of its 11,189 RTL compare points (pre-sum registers) rest on 20,000 random cycles rather than a proof.
 - Three mutants of the tile survive sign-off's mutation check. Each changes only the enable of a clock gate and no port, and the bench may not reach inside the design. The engine clock gate check (`make gate-check`, in CI), a checker bound into every tile, failed on each of them applied as a patch to a copy of the RTL (the second in three runs of an earlier build of the check), and its self-test applies the first.
@@ -50,7 +50,7 @@ Open, each with a row of its own in signoff/pending where it is a target of the 
 - In flat timing the port delays count from the mean clock arrival of every register in the session, tile registers included, so its port paths are not directly comparable with the top's own sign-off (doc/own_checks.rst).
 - `make signoff` has not been run end to end from a clean checkout on an empty build folder. Its builds take about eight hours and its sign-off runs about four more, longer than a working session, so the clean run M1 is resumed by make from its saved stages in each session. At commit 1b887cb it has built every level and both Vt recoveries; the four sign-off runs, the long run and the own checks remain (of the own checks, scan shift and flat timing of the closed top have passed on it). Its top is a new layout, so its sign-off runs are to be made with `SIGNOFF_FLAGS=--record` (the record check compares a run's figures with runs/signoff.csv within 2%) and the file committed from that run. The steps of release 1.0 were run one by one (E4, V4, S6, S7, S9, R1, R2, R4).
 - The top signed off with the flow nearest the head of main is E5 (S11); it was built before commits 9801dd3 and 1b887cb, and it has no Vt recovery. No recovered top of the head's flow is signed off.
-- The flow's sessions load SS and FF together, and `at_mean_arrival` then refers the ports' delays to the register nearest both means, while each of sign-off's timing sessions loads one corner and chooses the register nearest that corner's mean. Port-path hold in the flow's reports can therefore differ from sign-off's by some picoseconds: in M1 the Vt stage reads -5.5 ps on the scan enable's path to `u_collector.rotator.captured[44]_reg/SE` with the scan inputs released, where a session of FF alone reads +12.1 ps. The flow's figures for port paths are judged by sign-off's, and the flow does not yet time its hold repairs against the single-corner reference.
+- `at_mean_arrival` chooses the ports' reference register from the timing at the moment the SDC is read. The top's global route stage, ECO and Vt stage read the SDC before any wire was estimated or read, so in M1 they timed port paths against a register chosen on timing without wires: its Vt stage read -2.7 ps of hold at FF (and -5.5 ps on the scan enable's paths with the scan inputs released) where the same database with the SDC read after the SPEF reads +5.2 ps, and its global route stage added hold buffers at the ports that extraction does not need (run K5). The flow at the head of main reads the SDC again once the wires are there in those three stages; no top has been built with it. The tile's global route stage and ECO read their SDC in the same order and are left as they are, since the tile is signed off and a change there rebuilds every level. (The earlier reading, that the flow's two-corner sessions refer the ports to another register than sign-off's one-corner sessions, was refuted in K5: on M1's final database the two read the port paths within 0.5 ps.)
 - The extraction steps do not check that the SPEF they wrote is whole: in M1 a full disk cut the recovered top's SPEF to 18 MB while the extraction's log read complete (the folder was built again).
 - The top's stages are not exactly repeatable. The clean run's clock stage, on the same placed database as P14's and at the same 12 threads, mirrored 15,387 cells against P14's 15,384 in its last detailed placement, with every other line of its log equal, and the global route stages that followed diverged (P14: setup +30.4 ps and hold +9.7 ps at the end of the stage; the clean run: +2.4 ps and -0.6 ps). So the clean run will not reproduce P14 or E5, and it is judged on its own figures. The cause inside the placer was not found.
 
@@ -74,7 +74,7 @@ Tools needed: the machine's `signoff` command (the project's sign-off; only SIGN
 | tb/ | top-level testbench, four-state and scan shift simulations |
 | constraints/ | SDC by level and mode |
 | flow/ | Tcl flow library and per-block setup, floorplan, clock, routing and ECO files |
-| tools/ | floorplan check, own sign-off checks and the CI script |
+| tools/ | floorplan check, own sign-off checks, the CI script, and the cell census and hold budget scripts of the run records |
 | signoff/ | sign-off configurations, the specification's limits and the pending list |
 | doc/ | specification, interface, chapters of each part, flow, verification plan, review table |
 | runs/ | run table, run records, layout pictures and the sign-off record |
