@@ -95,3 +95,14 @@ Each item is listed in the README with its figure and in the run records with it
 - Three mutants of the tile survive sign-off's mutation check; each changes only a clock gate's enable, and
   the engine clock gate check (``make gate-check``) catches them.
 - The scan shift simulation runs two-state, with copies of the kit's cell models.
+
+After the release
+-----------------
+
+This note describes release 1.0 as released; the items above are those of that commit. Since then, run M1
+ran ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit 1702ab9 on a build folder of its
+own, its stages built by make over several sessions at the pinned thread counts: SIGNOFF PASS on the closed
+and recovered tile (S12, S13) and on the closed and recovered top (S14, S15), with all 27 own steps passing.
+M1's top is a new layout (setup +11.4 ps, hold +5.2 ps, 45,396 own standard cells, recovered to 36.0% RVT
+and 0.9% SLVT); it has not been through ``signoff run --release`` or ``make handoff`` and is not a release.
+The README gives its figures and what stays open.
