@@ -10,7 +10,7 @@ The picture shows the routed top of run M1, the clean run of `make signoff`: the
 
 ## Targets and results
 
-This README's figures and its lists of what is closed and open stand as of the commit that last changed this file. Its figures come from run M1, one `make signoff SIGNOFF_FLAGS=--record` at commit 1702ab9 in a clone on an empty build folder of its own (sign-off runs S12 to S15, all SIGNOFF PASS, and every own check passed). M1 built each stage by make at the pinned thread counts (tile 4, top 12) over several sessions, each stage again where the content of its inputs changed, so the last call found every stage current at 1702ab9 and rebuilt nothing; its tile equals run T8 and its tile's Vt recovery V1. The flow at the head of main differs from 1702ab9 only in the top's global route stage, ECO and Vt stage, which read the SDC again once the wires are estimated or read (commit 02adff8, run K5); no top has been built with that yet. Release 1.0 (tag `release-1.0`, commit 0234c80: the top of runs E4 and V4 with the tile of T8 and V1, signed off in S6, S7, S9 and R2, with the release bars passed in R1 and R4 and the hand-off views of run H2) stays the released state; M1 has not been through `signoff run --release` or `make handoff`. Run E5 is signed off in S11. Earlier runs are described in runs/index.rst. The release note is doc/release.rst.
+This README's figures and its lists of what is closed and open stand as of the commit that last changed this file. Its figures come from run M1, one `make signoff SIGNOFF_FLAGS=--record` at commit 1702ab9 in a clone on an empty build folder of its own (sign-off runs S12 to S15, all SIGNOFF PASS, and every own check passed). M1 built each stage by make at the pinned thread counts (tile 4, top 12) over several sessions, each stage again where the content of its inputs changed, so the last call found every stage current at 1702ab9 and rebuilt nothing; its tile equals run T8 and its tile's Vt recovery V1. The flow at the head of main differs from 1702ab9 only in the top's global route stage, ECO and Vt stage, which read the SDC again once the wires are estimated or read (commit 02adff8, run K5); its clean run M2 has rebuilt the top's global route stage at 12 threads (44,763 own cells at that point, 3,360 hold buffers, against M1's 45,300 and 3,892), and the later stages are not yet run. Release 1.0 (tag `release-1.0`, commit 0234c80: the top of runs E4 and V4 with the tile of T8 and V1, signed off in S6, S7, S9 and R2, with the release bars passed in R1 and R4 and the hand-off views of run H2) stays the released state; M1 has not been through `signoff run --release` or `make handoff`. Run E5 is signed off in S11. Earlier runs are described in runs/index.rst. The release note is doc/release.rst.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -48,7 +48,7 @@ Open, each with a row of its own in signoff/pending where it is a target of the 
 - Three mutants of the tile survive sign-off's mutation check. Each changes only the enable of a clock gate and no port, and the bench may not reach inside the design. The engine clock gate check (`make gate-check`, in CI), a checker bound into every tile, failed on each of them applied as a patch to a copy of the RTL (the second in three runs of an earlier build of the check), and its self-test applies the first.
 - The scan shift simulation uses copies of the kit's cell models that drive flop outputs in the nonblocking region, and Verilator simulates two states (doc/own_sims.rst).
 - In flat timing the port delays count from the mean clock arrival of every register in the session, tile registers included, so its port paths are not directly comparable with the top's own sign-off (doc/own_checks.rst).
-- No top has been built or signed off with the flow at the head of main: it differs from M1's (commit 1702ab9) in the SDC read again in the top's global route stage, ECO and Vt stage (commit 02adff8), checked only at global route in trial K5. `make signoff` from a clean checkout at the head would rebuild the top from its global route stage; M1 itself took its builds over several sessions, resumed by make from saved stages, since the builds take about eight hours and the sign-off runs and own checks about four more.
+- No top has been built or signed off with the flow at the head of main: it differs from M1's (commit 1702ab9) in the SDC read again in the top's global route stage, ECO and Vt stage (commit 02adff8), built so far only up to global route (trial K5, and run M2 at 12 threads, which continues from M1's clock stage). `make signoff` from a clean checkout at the head would rebuild the top from its global route stage; M1 itself took its builds over several sessions, resumed by make from saved stages, since the builds take about eight hours and the sign-off runs and own checks about four more.
 - `at_mean_arrival` chooses the ports' reference register from the timing at the moment the SDC is read. The top's global route stage, ECO and Vt stage read the SDC before any wire was estimated or read, so in M1 they timed port paths against a register chosen on timing without wires: its Vt stage read -2.7 ps of hold at FF (and -5.5 ps on the scan enable's paths with the scan inputs released) where the same database with the SDC read after the SPEF reads +5.2 ps, and its global route stage added hold buffers at the ports that extraction does not need (run K5). The flow at the head of main reads the SDC again once the wires are there in those three stages; no top has been built with it. The tile's global route stage and ECO read their SDC in the same order and are left as they are, since the tile is signed off and a change there rebuilds every level. (The earlier reading, that the flow's two-corner sessions refer the ports to another register than sign-off's one-corner sessions, was refuted in K5: on M1's final database the two read the port paths within 0.5 ps.)
 - The extraction steps do not check that the SPEF they wrote is whole: in M1 a full disk cut the recovered top's SPEF to 18 MB while the extraction's log read complete (the folder was built again).
 - The top's stages are not exactly repeatable. The clean run's clock stage, on the same placed database as P14's and at the same 12 threads, mirrored 15,387 cells against P14's 15,384 in its last detailed placement, with every other line of its log equal, and the global route stages that followed diverged (P14: setup +30.4 ps and hold +9.7 ps at the end of the stage; the clean run: +2.4 ps and -0.6 ps). So the clean run will not reproduce P14 or E5, and it is judged on its own figures. The cause inside the placer was not found.
