@@ -268,7 +268,7 @@ The plan sized the block from estimates, and the runs replace them. The figures 
 
 The trial figures of the tile are given in Implementation flow, section Tile floorplan, and those of the die and the top's own logic in Floorplan, section Outline. The tile comes out 78% above the plan's estimate, and the tile array, not the logic of the top, now sets the die. The same figures support four engines per tile. The four engines take 56% of the tile's cell area, so a fifth would add about 14% and bring the tile to about 42,000 cells, the ceiling, with no room left for repair.
 
-The top's own logic must stay under its ceiling of 36,000 cells. To keep it there, the read rotator carries one symbol time per bank (24 bits) rather than the two of a bank word, and every rotator is a barrel rotator whose depth grows with log2(32), built from stages of two-input or four-input selects. The half of the bank word for the current position is chosen at the banks, which is possible because all engines read the same position. The plan counted about 35,000 cells with a 48-bit read rotator. The narrower rotator removes about 3,100 selects and 1,536 registers, which leaves about 30,000.
+The top's own logic must stay under its ceiling of 36,000 cells. Sign-off judges the ceiling on the synthesized netlist, and the plan holds the routed top's own logic, with its clock tree, repair and hold buffers, to the same 36,000 cells. To keep it there, the read rotator carries one symbol time per bank (24 bits) rather than the two of a bank word, and every rotator is a barrel rotator whose depth grows with log2(32), built from stages of two-input or four-input selects. The half of the bank word for the current position is chosen at the banks, which is possible because all engines read the same position. The plan counted about 35,000 cells with a 48-bit read rotator. The narrower rotator removes about 3,100 selects and 1,536 registers, which leaves about 30,000.
 
 .. list-table:: Plan's count of the top's own logic
    :header-rows: 1

@@ -1,5 +1,5 @@
-# Census of the top's own cells in one database, for the run records of issue 9, class 3 (the top's own logic
-# against its 36,000 cells). Usage:
+# Census of the top's own cells in one database, for the run records of the top's own logic against the plan of
+# 36,000 cells for the routed top (Specification, section Sizes). Usage:
 #   CENSUS_DB=build/dfe_top/final/dfe_top.odb openroad -no_init -no_splash -threads 1 -exit tools/cell_census.tcl
 # It reads only the database (no timing) and prints:
 #   - cells by origin, from the instance names that each tool gives: synthesis (_N_ and RTL register and

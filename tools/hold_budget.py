@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Counts, from the lines of tools/hold_budget.tcl, how many of the top's hold buffers the hold slack of their own
-paths could pay for (issue 9, class 3). Usage:
+paths could pay for, for the run records of the top's own cells. Usage:
 
     tools/hold_budget.py [--margin PS] [--list FILE] MODE_FILE [MODE_FILE ...]
 

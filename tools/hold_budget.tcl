@@ -1,4 +1,4 @@
-# Hold budget of the top's hold buffer chains, for the run records of issue 9, class 3 (the top's own cells): how
+# Hold budget of the top's hold buffer chains, for the run records of the top's own cells: how
 # many of the hold buffers the hold slack of their own paths could pay for, timed in one session of the corners
 # named. Usage (one mode a session, as the flow's own timing sessions):
 #   BLOCK=dfe_top BUILD_DIR=<scratch folder> BUDGET_DB=<odb> BUDGET_SPEF=<spef> BUDGET_CORNERS="FF" MODE=func \

@@ -1,5 +1,5 @@
-# Times the top with the hold buffers that tools/hold_budget.py listed taken off, for the run records of issue 9,
-# class 3. Usage (one mode and one corner a session):
+# Times the top with the hold buffers that tools/hold_budget.py listed taken off, for the run records of the top's
+# own cells. Usage (one mode and one corner a session):
 #   BLOCK=dfe_top BUILD_DIR=<scratch folder> BUDGET_DB=<odb> BUDGET_SPEF=<spef> BUDGET_CORNER=FF MODE=func \
 #     BUDGET_LIST=<file of cell names> [TILE_VIEWS=<folder>] \
 #     openroad -no_init -no_splash -threads 1 -exit tools/hold_budget_check.tcl

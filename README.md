@@ -24,7 +24,7 @@ This README's figures and its lists of what is closed and open stand as of the c
 | Tile routing, DRC, LVS | clean | 0 router violations, DRC 0, LVS pass | T8, S12, S13 |
 | Tile clock | skew and slew within signoff's limits | skew 20.1 ps, clock slew 35.5 ps at TT, port registers within 9.7 ps of the mean | S12 clocks check |
 | Top clock | port registers within 47 ps of the mean, clock slew at most 60 ps at TT | port registers within 24.6 ps of the mean at SS (24.5 ps at TT, 24.7 ps at FF); clock slew 47 ps at TT; registers spread over 88.4 ps at SS | S14, S15 clocks checks |
-| Top cells (own logic) | ceiling 36,000 for the synthesized netlist (estimate 18,000) | 33,806 synthesized (sign-off's size check passes); 45,468 routed, 45,396 own standard cells (3,950 hold buffers, 4,009 clock tree and balance cells); the 36,000 of issue 9 for the routed top's own logic is not met | S14 size check; M1, K5 |
+| Top cells (own logic) | ceiling 36,000 for the synthesized netlist (estimate 18,000) | 33,806 synthesized (sign-off's size check passes); 45,468 routed, 45,396 own standard cells (3,950 hold buffers, 4,009 clock tree and balance cells); the plan of 36,000 for the routed top's own logic (Specification, section Sizes) is not met | S14 size check; M1, K5 |
 | Block cells | about 186,000 | about 356,000 routed (top 45,468 and eight tiles of 38,810) | T8, M1 |
 | Top setup at SS, extracted | met | +11.4 ps in mode func (+169.8 ps at TT, +238.1 ps at FF), +4,886.3 ps in mode shift | S14 slack check |
 | Top hold, extracted | met | +5.2 ps at FF, +7.8 ps at TT, +10.7 ps at SS, in both modes | S14 slack check |
@@ -41,8 +41,8 @@ This README's figures and its lists of what is closed and open stand as of the c
 
 Closed: one `make signoff` from a clean checkout ending in SIGNOFF PASS at every level with every own check passing (run M1 at commit 1702ab9: S12 on the closed tile, S13 on the recovered tile, S14 on the closed top, S15 on the recovered top), and the earlier sign-offs of each level (S6, S7 and R1 on the tile of T8 and V1; S9, R2 and R4 on the top of E4 and V4, release 1.0; S11 on E5), the specification (doc/), the reference model and testbench, the RTL at full size with `TILE_ENGINES` = 4 and its freeze, constraints for modes `func` and `shift` at both levels, the make flow from RTL to GDS at both levels with the top's ECO (slew and hold repair on the routed wires, then setup by Vt swaps that change no wire, and hold misses mended by slower flavours), flat timing across the hierarchy at SS and FF in both modes on the closed and on the recovered levels, the Vt recovery of both levels (36.0% RVT in each partition, the tile's SLVT 2.3% and the top's 0.9%), the hand-off views from the recovered databases (`make handoff`, run H2 on release 1.0), the scan shift simulation of every chain (of M1's closed netlists, and of release 1.0's recovered netlists), the project's own checks and simulations, the testbench's long run of 5.4 million clocks for the LMS counters' saturation and the frame count's wrap (`make saturation`, passed in M1's `make signoff`, with a self-test on RTL whose counters wrap; not run by CI or the sign-off command), and CI.
 
-Open, each with a row of its own in signoff/pending where it is a target of the issues (no sign-off check fails):
-- The top's own logic is 45,396 own standard cells in M1's final database by `tools/cell_census.tcl` (27,965 of the synthesized netlist, 5,695 buffers kept by global placement, 4,009 cells of the clock tree and its leaf balance, 3,950 hold buffers, 2,380 repair buffers and clones, 893 port buffers, 348 clock gate clones, 155 in the tile and bank clock chains) against the 36,000 that issue 9 sets for it; sign-off's size check counts the synthesized netlist, 33,806 cells, and passes. Five attempts: ordering the scan chains by clock leaf took 1,573 cells off the clock stage and is in the flow (K1; P14 44,891 own standard cells, E5 44,906 and signed off in S11, M1 45,396); keeping no buffers from global placement (+4,316 cells, K2), leading the input port registers' leaves (+186 hold buffers, K3) and delay cells in the leaf balance (-769 cells, but registers spread over 160 ps, K4) did not serve; reading the SDC again once the wires are estimated at global route (K5) took 533 hold buffers off that stage's input port paths and is in the flow at the head of main, not yet built into a top. K5 also measured the hold buffers' own budget on M1's extraction at FF: with 10 ps kept, their paths' slack would pay for at most 872 of its 3,924 HB cells, so even a top without any hold buffer would hold about 41,400 own cells. What limits the count: after global placement the synthesized netlist alone is about 28,000 cells and its buffers about 5,700, the port buffers 893, the tree without its balance chains about 1,500, so 36,000 would need a smaller synthesized netlist or a tree that needs no balance chains. The block is about 356,000 cells against the customer's estimate of about 186,000 (tile 38,810 against 21,000, within its 42,000 ceiling).
+Open, each with a row of its own in signoff/pending where it is a target of the project's plan (no sign-off check fails):
+- The top's own logic is 45,396 own standard cells in M1's final database by `tools/cell_census.tcl` (27,965 of the synthesized netlist, 5,695 buffers kept by global placement, 4,009 cells of the clock tree and its leaf balance, 3,950 hold buffers, 2,380 repair buffers and clones, 893 port buffers, 348 clock gate clones, 155 in the tile and bank clock chains) against the 36,000 that the plan sets for the routed top's own logic (Specification, section Sizes); sign-off's size check counts the synthesized netlist, 33,806 cells, and passes. Five attempts: ordering the scan chains by clock leaf took 1,573 cells off the clock stage and is in the flow (K1; P14 44,891 own standard cells, E5 44,906 and signed off in S11, M1 45,396); keeping no buffers from global placement (+4,316 cells, K2), leading the input port registers' leaves (+186 hold buffers, K3) and delay cells in the leaf balance (-769 cells, but registers spread over 160 ps, K4) did not serve; reading the SDC again once the wires are estimated at global route (K5) took 533 hold buffers off that stage's input port paths and is in the flow at the head of main, not yet built into a top. K5 also measured the hold buffers' own budget on M1's extraction at FF: with 10 ps kept, their paths' slack would pay for at most 872 of its 3,924 HB cells, so even a top without any hold buffer would hold about 41,400 own cells. What limits the count: after global placement the synthesized netlist alone is about 28,000 cells and its buffers about 5,700, the port buffers 893, the tree without its balance chains about 1,500, so 36,000 would need a smaller synthesized netlist or a tree that needs no balance chains. The block is about 356,000 cells against the customer's estimate of about 186,000 (tile 38,810 against 21,000, within its 42,000 ceiling).
 - The banks' clocks still run in every cycle. Gating them would cut about two thirds of the banks' 449 mW and widen the drop's margin, and it is not done.
 - Sign-off reads its DRC deck on the windows that it draws: 36 of the tile's 100 and 292 of the die's 1,457 (S12 to S15, as in S6, S9, R2 and R4). In the tile, 64 of its 11,189 RTL compare points (pre-sum registers) rest on 20,000 random cycles rather than a proof.
 - Three mutants of the tile survive sign-off's mutation check. Each changes only the enable of a clock gate and no port, and the bench may not reach inside the design. The engine clock gate check (`make gate-check`, in CI), a checker bound into every tile, failed on each of them applied as a patch to a copy of the RTL (the second in three runs of an earlier build of the check), and its self-test applies the first.
