@@ -96,7 +96,7 @@ $(eval $(call openroad_stage,dfe_tile,route,build/dfe_tile/global_route.odb))
 $(eval $(call openroad_stage,dfe_tile,eco,build/dfe_tile/route.odb))
 
 # the routed database's parasitics for the ECO, from a session of their own
-build/dfe_tile/route_parasitics.hash: $(FLOW_LIB) flow/dfe_tile/extract.tcl build/dfe_tile/route.odb FORCE
+build/dfe_tile/route_parasitics.hash: $(FLOW_LIB) flow/dfe_tile/extract.tcl tools/spef_check.tcl tools/spef_check.py build/dfe_tile/route.odb FORCE
 	$(write_hash)
 
 build/dfe_tile/route.spef: build/dfe_tile/route_parasitics.hash
@@ -106,7 +106,7 @@ build/dfe_tile/eco.odb: build/dfe_tile/route.spef
 
 # fill, the final database, DEF, netlist and SPEF, and the timing with extracted parasitics
 build/dfe_tile/final.hash: $(FLOW_LIB) flow/dfe_tile/setup.tcl flow/dfe_tile/final.tcl $(wildcard constraints/dfe_tile.*.sdc) \
-		build/dfe_tile/eco.odb FORCE
+		tools/spef_check.tcl tools/spef_check.py build/dfe_tile/eco.odb FORCE
 	$(call write_hash,threads $(dfe_tile_threads))
 
 build/dfe_tile/final/dfe_tile.odb: build/dfe_tile/final.hash
@@ -150,6 +150,7 @@ build/dfe_tile/views/dfe_tile.v build/dfe_tile/views/dfe_tile.spef: build/dfe_ti
 # the project's own checks of the built levels, and the simulations of netlists
 -include tools/checks.mk
 -include tb/sim.mk
+include tb/bank_gate/bank_gate.mk tests/cases.mk tools/spef.mk
 
 # targets by block
 synth: build/$(BLOCK)/synth.v

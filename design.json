@@ -3,6 +3,7 @@
   "files": [
     "rtl/dfe_pkg.sv",
     "rtl/dfe_clock_gate.sv",
+    "rtl/dfe_bank_clock_gate.sv",
     "rtl/dfe_active_set.sv",
     "rtl/dfe_output_aligner.sv",
     "rtl/dfe_output_reader.sv",

@@ -32,30 +32,7 @@ module fakeregfile_32x46 (
     end
   end
 
-  // A read and a write of one word at the same edge would race in this model, so it is flagged. The check starts
-  // after two clocks without any access, so that the registers of a random start state, which reset clears within
-  // two clocks, cannot trip it.
-  bit armed;
-  int quiet;
-
-  initial begin
-    armed = 1'b0;
-    quiet = 0;
-  end
-
-  always @(posedge rclk) begin
-    if (armed && ren_in === 1'b1 && wen_in === 1'b1) begin
-      assert (raddr_in !== waddr_in)
-      else $error("fakeregfile_32x46: read and write of word %0d at the same edge", raddr_in);
-    end
-    if (wen_in === 1'b1 || ren_in === 1'b1) begin
-      quiet <= 0;
-    end else if (quiet < 2) begin
-      quiet <= quiet + 1;
-    end
-    if (quiet == 2) begin
-      armed <= 1'b1;
-    end
-  end
+  // The check of a read and a write of one word at one edge stands in the bank wrappers (dfe_ram_in, dfe_ram_out),
+  // which see the ungated clock: with gated pins this model sees an edge only with an access.
 
 endmodule

@@ -26,29 +26,7 @@ module fakeregfile_64x64 (
     end
   end
 
-  // a read and a write of one word at one edge is a race in the macro, so it is flagged. rclk and wclk are taken as
-  // one clock. The check starts after two clocks without any access, so that the registers of a random start state,
-  // which reset clears within two clocks, cannot trip it.
-  bit armed;
-  int quiet;
-
-  initial begin
-    armed = 1'b0;
-    quiet = 0;
-  end
-
-  always @(posedge wclk) begin
-    if (armed && wen_in === 1'b1 && ren_in === 1'b1) begin
-      assert (waddr_in !== raddr_in) else $error("%m: read and write of word %0d at one edge", waddr_in);
-    end
-    if (wen_in === 1'b1 || ren_in === 1'b1) begin
-      quiet <= 0;
-    end else if (quiet < 2) begin
-      quiet <= quiet + 1;
-    end
-    if (quiet == 2) begin
-      armed <= 1'b1;
-    end
-  end
+  // The check of a read and a write of one word at one edge stands in the bank wrappers (dfe_ram_in, dfe_ram_out),
+  // which see the ungated clock: with gated pins this model sees an edge only with an access.
 
 endmodule

@@ -147,6 +147,7 @@ module dfe_collector
     dfe_ram_out ram (
       .clk(clk),
       .reset(reset),
+      .scan_en(scan_en),
       .read_enable(read_enable[b]),
       .read_address(read_address[b]),
       .read_data(bank_data[b]),

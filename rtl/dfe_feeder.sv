@@ -95,6 +95,7 @@ module dfe_feeder
     dfe_ram_in ram (
       .clk(clk),
       .rst_n(rst_n),
+      .scan_en(scan_en),
       .write_enable(bank_write_enable[b]),
       .write_address(bank_write_address[b % FEEDER_WRITE_SLOTS]),
       .write_data(bank_write_data[b % FEEDER_WRITE_SLOTS]),

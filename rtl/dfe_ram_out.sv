@@ -3,6 +3,7 @@ module dfe_ram_out
 (
   input  logic clk,
   input  logic reset,
+  input  logic scan_en,
   input  logic read_enable,
   input  logic [COLLECTOR_ADDRESS_BITS-1:0] read_address,
   output logic [COLLECTOR_WORD_BITS-1:0] read_data,
@@ -29,6 +30,25 @@ module dfe_ram_out
     end
   end
 
+  // Each clock pin has a gate of its own, opened by exactly that pin's access; the read data holds between reads.
+  // Reset clears both enables, so the gates are closed during reset, and scan_en opens them in mode shift.
+  logic read_clock;
+  logic write_clock;
+
+  dfe_bank_clock_gate read_gate (
+    .clk(clk),
+    .enable(read_enable),
+    .test_enable(scan_en),
+    .gated_clk(read_clock)
+  );
+
+  dfe_bank_clock_gate write_gate (
+    .clk(clk),
+    .enable(write_enable),
+    .test_enable(scan_en),
+    .gated_clk(write_clock)
+  );
+
   fakeregfile_32x46 macro (
     .rdata_out(macro_read_data),
     .raddr_in(read_address),
@@ -37,8 +57,8 @@ module dfe_ram_out
     .waddr_in(write_address),
     .wen_in(write_enable),
     .wmask_in(macro_write_mask),
-    .rclk(clk),
-    .wclk(clk)
+    .rclk(read_clock),
+    .wclk(write_clock)
   );
 
   assign read_data = macro_read_data[COLLECTOR_WORD_BITS-1:0];
@@ -73,6 +93,14 @@ module dfe_ram_out
   always_ff @(posedge clk) begin
     if (checking && !reset && write_enable) begin
       assert ((unread[write_address] & write_slot) == '0);
+    end
+  end
+
+  // A read and a write of one word in one clock race in the macro. The check stands here and not in the macro's
+  // model, because the gated pins rise only with an access, so the model would never see an idle edge of its own.
+  always_ff @(posedge clk) begin
+    if (checking && !reset && read_enable && write_enable) begin
+      assert (read_address != write_address) else $error("%m: read and write of word %0d in one clock", write_address);
     end
   end
 `endif

@@ -125,7 +125,7 @@ signoff_level = $(SIGNOFF) run signoff/$(1).toml --out build/signoff/$(1) -j $(S
 	cat $(verdict_dir)/signoff-$(1).out; grep -q '^SIGNOFF PASS' $(verdict_dir)/signoff-$(1).out
 signoff_steps := build-tile build-views build-top build-vt-tile build-vt-top $(addprefix signoff-,$(signoff_levels)) \
 	$(flat_steps) $(level_steps) $(vt_steps) saturation \
-	selftest-flat selftest-level selftest-vt scan-sim-dfe_tile scan-sim-dfe_top fourstate gate-check
+	selftest-flat selftest-level selftest-vt selftest-spef scan-sim-dfe_tile scan-sim-dfe_top fourstate gate-check bank-gate-check
 
 
 signoff:
@@ -142,8 +142,10 @@ signoff:
 	$(call own_step,selftest-flat,$(MAKE) --no-print-directory flat-timing-selftest)
 	$(call own_step,selftest-level,$(MAKE) --no-print-directory level-report-selftest)
 	$(call own_step,selftest-vt,$(MAKE) --no-print-directory vt-mix-selftest)
+	$(call own_step,selftest-spef,$(MAKE) --no-print-directory spef-check-selftest)
 	$(call own_step,scan-sim-dfe_tile,$(MAKE) --no-print-directory scan-sim BLOCK=dfe_tile)
 	$(call own_step,scan-sim-dfe_top,$(MAKE) --no-print-directory scan-sim BLOCK=dfe_top)
 	$(call own_step,fourstate,$(MAKE) --no-print-directory fourstate)
 	$(call own_step,gate-check,$(MAKE) --no-print-directory gate-check)
+	$(call own_step,bank-gate-check,$(MAKE) --no-print-directory bank-gate-check)
 	$(call own_verdicts,$(signoff_steps))

@@ -37,6 +37,15 @@ step signoff-tile-function signoff run signoff/dfe_tile.toml --only lock,design,
     step gate-check-selftest make gate-check-selftest
 } &
 
+# every bank clock pin against its access enable, and the check's own failure with one bank's read gate always open
+{
+  step bank-gate-check make bank-gate-check &&
+    step bank-gate-check-selftest make bank-gate-check-selftest
+} &
+
+# a read and a write of one bank word in one clock stop on the wrapper's assertion
+step collision-cases make collision-cases &
+
 # the tile through global placement with the floorplan check, then constraints and taps of every level
 {
   step flow-tile make ci-flow THREADS="$threads" &&
@@ -49,7 +58,7 @@ wait
 
 passed=0
 failed=0
-for name in signoff-top-function signoff-tile-function fourstate fourstate-selftest gate-check gate-check-selftest flow-tile early-tile views-tile synth-top early-top; do
+for name in signoff-top-function signoff-tile-function fourstate fourstate-selftest gate-check gate-check-selftest bank-gate-check bank-gate-check-selftest collision-cases flow-tile early-tile views-tile synth-top early-top; do
   echo "== $name"
   if [ -f "$logs/$name.log" ]; then
     cat "$logs/$name.log"
