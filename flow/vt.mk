@@ -28,7 +28,7 @@ $(vt_tile_final)/dfe_tile.odb: $(vt_tile_build)/vt.hash
 	$(call vt_tool,dfe_tile,$(vt_tile_build),vt,env VT_START=$(vt_tile_start) $(call block_openroad,dfe_tile) flow/dfe_tile/vt.tcl)
 
 # parasitics of the recovered database, from a session of their own
-$(vt_tile_dir)/parasitics.hash: $(FLOW_LIB) flow/dfe_tile/extract.tcl $(vt_tile_final)/dfe_tile.odb FORCE
+$(vt_tile_dir)/parasitics.hash: $(FLOW_LIB) flow/dfe_tile/extract.tcl tools/spef_check.tcl tools/spef_check.py $(vt_tile_final)/dfe_tile.odb FORCE
 	$(write_hash)
 
 $(vt_tile_final)/dfe_tile.spef: $(vt_tile_dir)/parasitics.hash
@@ -103,7 +103,7 @@ $(vt_top_final)/dfe_top.odb: $(vt_top_build)/vt.hash
 	$(call vt_tool,dfe_top,$(vt_top_build),vt,$(vt_top_openroad) flow/dfe_top/vt.tcl)
 
 # parasitics of the recovered database, from a session of their own
-$(vt_top_dir)/parasitics.hash: $(FLOW_LIB) flow/dfe_tile/extract.tcl $(vt_top_final)/dfe_top.odb FORCE
+$(vt_top_dir)/parasitics.hash: $(FLOW_LIB) flow/dfe_tile/extract.tcl tools/spef_check.tcl tools/spef_check.py $(vt_top_final)/dfe_top.odb FORCE
 	$(call write_hash,threads $(dfe_top_threads))
 
 $(vt_top_final)/dfe_top.spef: $(vt_top_dir)/parasitics.hash

@@ -1,4 +1,5 @@
 source flow/lib/flow.tcl
+source tools/spef_check.tcl
 source flow/dfe_tile/setup.tcl
 
 read_libraries {SS FF}
@@ -23,7 +24,9 @@ write_verilog -remove_cells [physical_cells] $final_dir/$design_name.v
 # timing with extracted parasitics
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $final_dir/$design_name.spef
+write_spef $final_dir/$design_name.spef.partial
+check_spef $final_dir/$design_name.spef.partial
+file rename -force $final_dir/$design_name.spef.partial $final_dir/$design_name.spef
 foreach corner {SS FF} {
   read_spef -corner $corner $final_dir/$design_name.spef
 }

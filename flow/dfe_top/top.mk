@@ -29,7 +29,7 @@ $(eval $(call openroad_stage,dfe_top,eco,build/dfe_top/route.odb))
 
 # the routed database's parasitics for the ECO, from a session of their own; the tile's extraction script
 # serves any level
-build/dfe_top/route_parasitics.hash: $(FLOW_LIB) flow/dfe_tile/extract.tcl build/dfe_top/route.odb FORCE
+build/dfe_top/route_parasitics.hash: $(FLOW_LIB) flow/dfe_tile/extract.tcl tools/spef_check.tcl tools/spef_check.py build/dfe_top/route.odb FORCE
 	$(write_hash)
 
 build/dfe_top/route.spef: build/dfe_top/route_parasitics.hash
@@ -38,7 +38,7 @@ build/dfe_top/route.spef: build/dfe_top/route_parasitics.hash
 build/dfe_top/eco.odb: build/dfe_top/route.spef
 
 # the ECO's parasitics, from a session of their own
-build/dfe_top/eco_parasitics.hash: $(FLOW_LIB) flow/dfe_tile/extract.tcl build/dfe_top/eco.odb FORCE
+build/dfe_top/eco_parasitics.hash: $(FLOW_LIB) flow/dfe_tile/extract.tcl tools/spef_check.tcl tools/spef_check.py build/dfe_top/eco.odb FORCE
 	$(write_hash)
 
 build/dfe_top/eco.spef: build/dfe_top/eco_parasitics.hash
@@ -54,7 +54,7 @@ TOP_FINAL_STAGE ?= eco_vt
 
 build/dfe_top/final.hash: $(FLOW_LIB) flow/dfe_top/setup.tcl flow/dfe_top/backend.tcl flow/dfe_top/final.tcl flow/dfe_top/views.tcl \
 		flow/dfe_top/clock_taps.tcl $(wildcard constraints/dfe_top.*.sdc) $(dfe_top_tile_ss) $(dfe_top_tile_ff) \
-		build/dfe_top/$(TOP_FINAL_STAGE).odb FORCE
+		tools/spef_check.tcl tools/spef_check.py build/dfe_top/$(TOP_FINAL_STAGE).odb FORCE
 	$(call write_hash,threads $(dfe_top_threads) stage $(TOP_FINAL_STAGE))
 
 build/dfe_top/final/dfe_top.odb: build/dfe_top/final.hash
