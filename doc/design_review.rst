@@ -178,3 +178,43 @@ Setup misses in the routed top led to two changes of the register block.
      - serious
      - The address decode is registered. Every hit is loaded in every clock from the address port register and trails it by one clock, as the request register trails the request port register. The requester holds the address from the rise of ``reg_req`` until ``reg_ack`` rises, so every use from the start of a request to the capture of the read data sees the hits of that address, also for a request raised while the block is still in reset. The counter's tile index and select are still taken from the address. The acknowledgment latency and the port timing are unchanged.
      - ``test=registers`` (every address written and read), ``test=commits`` (commits and status reads at a(F) + K\ :sub:`status` and one edge before), ``test=lms`` (clears, control writes and counter reads), ``test=reset`` (a request in the first clock after each reset), and the top's timing, which awaits the next run of the top.
+
+Bank clock gating
+-----------------
+
+After release 1.0 the banks' clock pins were gated by their accesses (Architecture, section Bank clocks), with S14's power and drop reports as the reason: the 128 bank clock pins took about 366 mW of the top's 588.0 mW at the workload, and the drop reached 1.435% of the top's 1.5% at output bank 7. The plan's section was reviewed against the released design and found four faults, B1 to B4, each fixed before the change was built. Row D1 is the change itself, worked through for one access.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Case worked or failing case
+     - Severity
+     - Fix or result
+     - Covered by
+   * - D1
+     - A read of input bank b at position p: ``read_enable`` rises at edge t, the bank's ``read_gate`` latches it while ``clk`` is low and passes edge t+1 to ``rclk``, where ``ren_in`` is still high, so the macro reads once. With ``read_enable`` low at edge t+1 the pin stays low and ``rdata_out`` holds, as it did between reads. Reset clears every enable, so from the second edge of reset every gate is closed. The first edge of reset may still pass an access of the random start state, which writes a word that is never read, since every word is written before it is read after reset (row R2). In mode ``shift``, ``scan_en`` opens every gate.
+     - none
+     - Holds. The gates' enables are the registers that drive ``ren_in`` and ``wen_in``, so a gated pin rises in exactly the clocks with an access of its kind.
+     - every run of the bench on the RTL (signoff bench, 15 items), coverage and mutants, and the bank gate check in every run (row B4). The gate-level runs, equivalence, the four-state and scan shift simulations of the gated top come with its sign-off run.
+   * - B1
+     - The macro models armed their read/write collision checks after two idle edges of their own clock pin, which a gated pin never gives, so the checks stayed disarmed.
+     - serious
+     - The checks stand in the bank wrappers, which see ``clk``, both enables and both addresses, and arm at the first reset. The models no longer hold a check.
+     - ``make collision-cases``: each wrapper driven with a read and a write of one word in one clock stops on the assertion, and of two words runs through.
+   * - B2
+     - The top's clock stage detached every bank clock pin and hung a chain from the ungated tree on it, cloned every clock gate by its sinks, and allowed only buffers and inverters between a tap and a block pin. With gates in front of the pins it would stop, bypass the gates or fail its own check.
+     - serious
+     - The stage detaches the gates' clock pins and the bank pins, leaves the bank gates out of the cloning, hangs one chain a bank from the ungated tree to the clock pins of its two gates, and accepts exactly the bank's own gate between a tap and a bank pin.
+     - run N2's clock stage (every bank pin traced to ``clk`` through its own gate, 128 of 128), then sign-off's equivalence, bench and power checks on the gated top's final database.
+   * - B3
+     - An ``ICGx1`` driving a bank pin gives about 228 ps of slew at TT and 371 ps at SS, and its delay grows 2.35 times from FF to SS against the tree's 1.6, so taps set for hold at FF would put the bank pins late at SS.
+     - serious
+     - A gate wrapper of its own (``dfe_bank_clock_gate``), whose gate the clock stage swaps to its LVT twin and follows with a ``BUFx6f`` at the pin. The tap targets come from the arrival measured at the pin at FF, through gate and buffer, and the input banks' read data is timed at SS.
+     - run N2's clock stage: slew at all 128 bank pins 42.4 to 44.7 ps (SS and FF loaded), input bank read data +224.3 ps at SS; ``tools/bank_clocks.tcl`` at TT and SS; sign-off's clocks, electrical and slack checks on the gated top.
+   * - B4
+     - With a bank gate's enable tied to 1 the function is unchanged, so bench, gate-level runs, equivalence and mutants all pass and nothing shows that the gates save power.
+     - serious
+     - A bank gate check compares every gated pin with its access in every clock of every bench run, and the top's two sign-off configurations carry a goal of at most 420 mW on ``power_mw``.
+     - ``make bank-gate-check`` (every run passes, with edges of all four pin kinds compared) and ``make bank-gate-check-selftest`` (with the read gate of output bank 5 always open, every run fails on an extra edge); the power goal in the gated top's sign-off runs.

@@ -29,8 +29,12 @@ Clock tree
 The clock stage loads SS and FF in one session, repairs setup at SS and hold at FF, and estimates the
 clock wires with the M5 values (``set_wire_rc -clock -layer M5``).
 
-Before the tree is built, the ``rclk`` and ``wclk`` pins of the 64 banks and the ``clk`` pins of the
-eight tiles are taken off the clock net, so that the builder sees only the top's flops and clock gates.
+Before the tree is built, the ``clk`` pins of the eight tiles and the clock pins of the 128 bank gates
+are taken off the clock net, and each bank's ``rclk`` and ``wclk`` off its gate, so that the builder
+sees only the top's flops and clock gates. The bank gates (``read_gate`` for ``rclk`` and ``write_gate``
+for ``wclk`` in each bank wrapper) become ``ICGx1_ASAP7_75t_L``, the LVT twin of the RTL's cell, because
+the RVT gate's delay grows about 2.35 times from FF to SS against the LVT tree's 1.6 times, which would
+put the banks late at SS while their taps are set at FF.
 
 The builder balances a gated branch against the free ones only as a whole, and nine of the top's 50
 clock gates drive 233 to 883 registers spread over the macro fields. Left as they are, the top's flops
@@ -39,7 +43,7 @@ has more than 32 registers or when its registers spread over more than 30 um in 
 registers are split by halving each group at the median across its longer side until every group meets
 both bounds, and each clone takes the gate's clock, enable and test enable and stands at its group's
 centre. The span bound was added after run P10, where the count registers of the register block sat
-behind one gate about 95 um across, on a leaf net with 156 ps of clock slew. The clones are legalized,
+behind one gate about 95 um across, on a leaf net with 156 ps of clock slew. The bank gates are not cloned, since each drives one pin. The clones are legalized,
 and the enable nets, which now reach more gates, are repaired with the scan ports released from case
 analysis so that the scan enable's tree reaches every test enable. The builder clusters sinks into
 leaves of at most 20 registers and 30 um.
@@ -57,7 +61,12 @@ tile, ``BUFx6f_ASAP7_75t_L`` for a bank). The first stands beside a tree buffer 
 wanted arrival at the pin, the last beside the clock pin, and the others evenly between them, so that
 no wire of the chain is longer than 60 um. In run P10 a single buffer beside the pin put the long wire
 on the tapped net, which slowed every register below that tree buffer and moved the port registers
-from +23 to +56 ps after the mean. ``repair_clock_nets`` is not used for these wires, because it also
+from +23 to +56 ps after the mean. A bank's chain ends beside the bank in the clock pins of its two
+gates, and each gate drives its macro pin through a ``BUFx6f_ASAP7_75t_L`` of its own beside the pin,
+since an ``ICGx1`` into the pin's 25 fF gives about 228 ps of slew at TT. One chain a bank keeps the
+taps' loads those of an ungated bank. In run N1, a chain behind each of the
+128 gates with the gate beside the tap left the gate driving up to 60 um of wire (251 ps of slew at SS
+into the chain's first buffer) and doubled the loads on the taps. ``repair_clock_nets`` is not used for these wires, because it also
 buffers long nets of the tree itself and moved the flops' mean by 110 ps in the first clock stage of
 run P11. Only the ungated part of the tree is tapped, that is the
 nets that ``clk`` reaches through buffers and inverters alone, in their own polarity. A tile or bank
@@ -72,11 +81,15 @@ arrival. The wanted arrivals are these:
   bank inputs is met by the early clock rather than by delay cells on each of the 62 inputs.
 
 The tap is chosen by distance plus 4 um for each ps away from the wanted arrival. After each of two
-rounds the arrival at the pin is measured and the pair's input is moved by the error. Where no ungated
+rounds for a tile and three for a bank the arrival at the pin is measured and the chain's input is moved
+by the error. At a bank pin that arrival holds the delay of the gate and its pin buffer at FF. Where no ungated
 tap comes close enough, the pin keeps the miss, which ``reports/clock_taps.txt`` lists for every pin,
 and the log names the pin furthest from its target. Before the database is written, the fan-in of each
 of the 136 clock pins (``rclk`` and ``wclk`` of the banks, ``clk`` of the tiles) is traced back to
-``clk``, and the stage fails if it meets any cell other than a buffer or an inverter. The SDC is then
+``clk``. A tile pin may meet only buffers and inverters, and a bank pin exactly its own gate and then
+only buffers and inverters, and the stage fails otherwise. ``reports/clock_bank_clocks.txt`` lists each
+bank pin with its gate, slew and arrivals, and the setup of the input banks' read data at SS.
+``tools/bank_clocks.tcl`` gives the same at TT or any other corner, one corner a session. The SDC is then
 read again with ``::clock_tree_built`` set, because the port budgets count from the mean arrival at the
 flops, and setup and hold are repaired before the cells are legalized.
 

@@ -14,6 +14,11 @@ synth = "build/dfe_top/synth/dfe_top.v"
 odb = "$final/dfe_top.odb"
 gds = "$final/dfe_top.gds"
 
+# the banks' clock pins gated by their accesses (Architecture, section Bank clocks)
+[[goal]]
+figure = "power_mw"
+max = 420.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dfe_top.func.sdc"]

@@ -21,6 +21,11 @@ keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outli
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
 reason = "the Vt recovery only swaps the top's own cells for their twins of another threshold flavour, which have the same footprint and pins, so logic, places, clock tree, pins and wires stay; the netlist and the base layers change with the masters"
 
+# the banks' clock pins gated by their accesses (Architecture, section Bank clocks)
+[[goal]]
+figure = "power_mw"
+max = 420.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dfe_top.func.sdc"]

@@ -25,6 +25,11 @@ set tile_clock_buffer_delay 50
 set bank_clock_buffer BUFx6f_ASAP7_75t_L
 set bank_clock_buffer_delay 30
 set bank_clock_lead 35
+# Each bank pin's gate is the LVT twin of the RTL's cell, because the RVT gate's delay grows by about 2.35 from FF
+# to SS against the LVT tree's 1.6, which would put the banks late at SS when the taps are set at FF. Gate and pin
+# buffer take about 30 ps at FF.
+set bank_clock_gate ICGx1_ASAP7_75t_L
+set bank_clock_gate_delay 30
 # longest wire in um between the buffers of the chain from a tap to a tile or bank
 set clock_feed_length 60
 

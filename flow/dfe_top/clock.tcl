@@ -17,15 +17,17 @@ unset_dont_use $hold_cells
 # The platform estimates clock wires at 51 ohm/um, more than twice what M5 has.
 set_wire_rc -clock -layer M5
 
-# The builder would put the banks and tiles on a macro tree and balance the banks with the flops. Their clock
-# pins are taken off the clock before the tree is built and hung on it afterwards, each at its own arrival.
-set banks [detach_clock_pins {fakeregfile_64x64 fakeregfile_32x46} {rclk wclk}]
+# The builder would put the banks and tiles on a macro tree and balance the banks with the flops. The tiles' clock
+# pins and the bank gates' clock pins are taken off the clock before the tree is built and hung on it afterwards,
+# each at its own arrival, and each bank pin behind its gate.
+set bank_gates [bank_clock_gates]
+set banks [detach_bank_gates $bank_gates $bank_clock_gate]
 set tiles [detach_clock_pins dfe_tile clk]
 
 # Clock gates of many or widely spread registers are cloned by location and legalized. The enables then reach more
 # gates, so their nets are repaired, with the scan ports released from case analysis as in the placement stage, so
 # that the scan enable's tree reaches the clones' test enables.
-puts "clock gate clones: [clone_clock_gates $clock_gate_group_limit $clock_gate_group_span]"
+puts "clock gate clones: [clone_clock_gates $clock_gate_group_limit $clock_gate_group_span [lmap entry $bank_gates {lindex $entry 0}]]"
 detailed_placement
 estimate_parasitics -placement
 set scan_inputs [get_ports {scan_en scan_in*}]
@@ -56,7 +58,7 @@ set taps [hang_on_tree $tiles $tile_clock_buffer [expr {[mean_register_arrival S
   $tile_clock_buffer_delay]
 estimate_parasitics -placement
 lappend taps {*}[hang_on_tree $banks $bank_clock_buffer [expr {[mean_register_arrival FF] - $bank_clock_lead}] FF \
-  $bank_clock_buffer_delay]
+  [expr {$bank_clock_gate_delay + $bank_clock_buffer_delay}] 3]
 set file [open $report_dir/clock_taps.txt w]
 puts $file [join [concat $balance $taps] \n]
 close $file
@@ -95,6 +97,7 @@ check_constraints clock
 check_supply_pins
 check_macros
 check_block_clock_pins clk
+report_bank_clock_pins clock {SS FF}
 report_cells clock
 report_clock_tree clock
 report_clock_groups clock

@@ -17,6 +17,49 @@ proc detach_clock_pins {masters names} {
   return $detached
 }
 
+# The gate of each bank clock pin, from the bank wrapper's read_gate and write_gate, as {gate bank pin}. A pin that
+# another cell drives fails, because the chain would then hang on the wrong net.
+proc bank_clock_gates {} {
+  set gates {}
+  foreach master {fakeregfile_64x64 fakeregfile_32x46} {
+    foreach inst [instances_of $master] {
+      foreach {pin wrapper} {rclk read_gate wclk write_gate} {
+        set expected [regsub {macro$} [plain_name $inst] "$wrapper.gate"]
+        set net [[$inst findITerm $pin] getNet]
+        set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+        if {$driver eq "NULL" || [plain_name [$driver getInst]] ne $expected || [$driver getMTerm] ne [[[$driver getInst] getMaster] findMTerm GCLK]} {
+          fail "[plain_name $inst]/$pin is not driven by the GCLK of its gate $expected"
+        }
+        lappend gates [list [$driver getInst] $inst $pin]
+      }
+    }
+  }
+  return $gates
+}
+
+# The tree builder must not see the bank gates, or it would balance each gate and its bank pin as a gated branch of
+# the register tree. Each gate's clock pin comes off the tree and each bank pin off its gate; returns one
+# {bank {pins} {gates}} entry a bank for hang_on_tree.
+proc detach_bank_gates {gates gate_master} {
+  set master [[ord::get_db] findMaster $gate_master]
+  set banks [dict create]
+  foreach entry $gates {
+    lassign $entry gate inst pin
+    if {[[$gate findITerm CLK] getNet] eq "NULL"} {
+      fail "[plain_name $gate] has no clock"
+    }
+    [$gate findITerm CLK] disconnect
+    [$inst findITerm $pin] disconnect
+    $gate swapMaster $master
+    dict lappend banks $inst [list $pin $gate]
+  }
+  set loads {}
+  dict for {inst pins} $banks {
+    lappend loads [list $inst [lmap pin $pins {lindex $pin 0}] [lmap pin $pins {lindex $pin 1}]]
+  }
+  return $loads
+}
+
 # the arrival at a pin of the clock network in one corner, midway between early and late, in ps
 proc clock_arrival_at {pin corner} {
   sta::worst_slack_cmd max
@@ -126,16 +169,18 @@ proc buffer_load {buffer} {
 # buffer beside the pin put the long wire on the tap's net and slowed the registers below the tap by up to 33 ps,
 # and on its placement a single buffer beside the tap left 1.1 ns of slew at a far bank. A tile is clocked ahead
 # of the top's flops by the insertion delay of its view, and a bank ahead by a lead that meets its 50 ps hold, so
-# that no input of a bank needs a delay cell. Two more rounds move each chain's input by the error measured at
-# the pin.
-proc hang_on_tree {loads buffer_master target corner buffer_delay} {
+# that no input of a bank needs a delay cell. A bank's chain ends beside the bank in the clock pins of its two
+# gates, and each gate drives its pin through a buffer of its own, because a gate cannot drive a bank pin within
+# the clock slew limit. One chain a bank keeps the tap loads of an ungated bank. Further rounds move each chain's
+# input by the error measured at the bank pin, which holds the delay of the gate and its buffer in that corner.
+proc hang_on_tree {loads buffer_master target corner buffer_delay {rounds 2}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_master]
   set feed_length [expr {$::clock_feed_length * [[ord::get_db_tech] getDbUnitsPerMicron]}]
   set taps [clock_taps $corner]
   set buffers {}
   foreach load $loads {
-    lassign $load inst names
+    lassign $load inst names gates
     set box [[$inst findITerm [lindex $names 0]] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -160,19 +205,44 @@ proc hang_on_tree {loads buffer_master target corner buffer_delay} {
     set clock_net [odb::dbNet_create $block "${name}_clock"]
     $clock_net setSigType CLOCK
     [[lindex $chain end] findITerm Y] connect $clock_net
-    foreach pin_name $names {
-      [$inst findITerm $pin_name] connect $clock_net
+    set measured [lindex $chain end]
+    if {![llength $gates]} {
+      foreach pin_name $names {
+        [$inst findITerm $pin_name] connect $clock_net
+      }
+    }
+    # the gate's output net from synthesis feeds its pin's buffer
+    foreach pin_name $names gate $gates {
+      if {$gate eq ""} {
+        continue
+      }
+      [$gate findITerm CLK] connect $clock_net
+      set gate_net [[$gate findITerm GCLK] getNet]
+      $gate_net setSigType CLOCK
+      set pin_buffer [odb::dbInst_create $block $master "${name}_${pin_name}_buffer"]
+      [$pin_buffer findITerm A] connect $gate_net
+      set pin_net [odb::dbNet_create $block "${name}_${pin_name}_clock"]
+      $pin_net setSigType CLOCK
+      [$pin_buffer findITerm Y] connect $pin_net
+      [$inst findITerm $pin_name] connect $pin_net
+      foreach cell [list $gate $pin_buffer] {
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+      }
+      if {$pin_name eq [lindex $names 0]} {
+        set measured $pin_buffer
+      }
     }
     place_chain $chain $tap_x $tap_y $x $y
-    lappend buffers [list $chain $inst [lindex $names 0] $x $y $tap_target]
+    lappend buffers [list $chain $inst [lindex $names 0] $x $y $tap_target $measured]
   }
 
-  for {set round 0} {$round < 2} {incr round} {
+  for {set round 0} {$round < $rounds} {incr round} {
     estimate_parasitics -placement
     set corrected {}
     foreach entry $buffers {
-      lassign $entry chain inst pin_name x y tap_target
-      set arrival [clock_arrival_at [buffer_load [lindex $chain end]] $corner]
+      lassign $entry chain inst pin_name x y tap_target measured
+      set arrival [clock_arrival_at [buffer_load $measured] $corner]
       set tap_target [expr {$tap_target - ($arrival - $target)}]
       lassign [nearest_tap $taps $x $y $tap_target] net arrival tap_x tap_y
       set input [[lindex $chain 0] findITerm A]
@@ -181,7 +251,7 @@ proc hang_on_tree {loads buffer_master target corner buffer_delay} {
         $input connect $net
         place_chain $chain $tap_x $tap_y $x $y
       }
-      lappend corrected [list $chain $inst $pin_name $x $y $tap_target]
+      lappend corrected [list $chain $inst $pin_name $x $y $tap_target $measured]
     }
     set buffers $corrected
   }
@@ -192,67 +262,92 @@ proc hang_on_tree {loads buffer_master target corner buffer_delay} {
   set worst ""
   set worst_miss 0.0
   foreach entry $buffers {
-    lassign $entry chain inst pin_name x y tap_target
-    set arrival [clock_arrival_at [buffer_load [lindex $chain end]] $corner]
+    lassign $entry chain inst pin_name x y tap_target measured
+    set arrival [clock_arrival_at [buffer_load $measured] $corner]
     set miss [expr {$arrival - $target}]
     if {$worst eq "" || abs($miss) > abs($worst_miss)} {
       set worst [plain_name $inst]
       set worst_miss $miss
     }
-    lappend lines [format "%s on %s through %d buffers, %.1f ps at %s for %.1f ps, %+.1f ps off" [plain_name $inst] \
-      [[[[lindex $chain 0] findITerm A] getNet] getName] [llength $chain] $arrival $corner $target $miss]
+    set gated [expr {$measured ne [lindex $chain end] ? " and a gate" : ""}]
+    lappend lines [format "%s on %s through %d buffers%s, %.1f ps at %s for %.1f ps, %+.1f ps off" [plain_name $inst] \
+      [[[[lindex $chain 0] findITerm A] getNet] getName] [llength $chain] $gated $arrival $corner $target $miss]
   }
-  puts [format "%d clock pins hung on the ungated tree at %s, furthest %+.1f ps from its target at %s" [llength $buffers] \
-    $corner $worst_miss $worst]
+  puts [format "%d tiles and banks hung on the ungated tree at %s, furthest %+.1f ps from its target at %s" \
+    [llength $buffers] $corner $worst_miss $worst]
   return $lines
 }
 
-# A tile or bank may take its clock only through buffers and inverters from the clock port, never through a
-# clock gate or other logic.
+# A tile takes its clock only through buffers and inverters from the clock port. A bank pin takes it through
+# exactly one other cell, its own gate (read_gate for rclk, write_gate for wclk), whose clock pin is on the
+# ungated tree.
 proc check_block_clock_pins {port} {
   set checked 0
+  set gated 0
   set failed {}
   foreach {master names} {fakeregfile_64x64 {rclk wclk} fakeregfile_32x46 {rclk wclk} dfe_tile clk} {
     foreach inst [instances_of $master] {
       foreach name $names {
         incr checked
-        set source [clock_source [$inst findITerm $name] $port]
+        set iterm [$inst findITerm $name]
+        if {$master ne "dfe_tile"} {
+          set expected [regsub {macro$} [plain_name $inst] "[dict get {rclk read_gate wclk write_gate} $name].gate"]
+          lassign [clock_source_cell $iterm $port] kind gate
+          if {$kind ne "cell" || [plain_name $gate] ne $expected || ![string match ICG* [[$gate getMaster] getName]]} {
+            lappend failed "[plain_name $inst]/$name from [clock_source $iterm $port], not from its gate $expected"
+            continue
+          }
+          incr gated
+          set iterm [$gate findITerm CLK]
+        }
+        set source [clock_source $iterm $port]
         if {$source ne $port} {
           lappend failed "[plain_name $inst]/$name from $source"
         }
       }
     }
   }
-  puts "clock pins of tiles and banks: $checked checked, [llength $failed] not on the ungated tree"
+  puts "clock pins of tiles and banks: $checked checked, $gated behind their own gate, [llength $failed] failed"
   foreach line $failed {
     puts "  $line"
   }
   if {[llength $failed]} {
-    fail "[llength $failed] of $checked tile and bank clock pins are not on the ungated tree, first [lindex $failed 0]"
+    fail "[llength $failed] of $checked tile and bank clock pins are not on the ungated tree or not behind their own gate, first [lindex $failed 0]"
   }
 }
 
-# the port, or the first cell other than a buffer or an inverter, in the fan-in of a pin
-proc clock_source {iterm port} {
+# the first cell other than a buffer or an inverter in the fan-in of a pin: {port name}, {cell inst},
+# {undriven net} or {open {}}
+proc clock_source_cell {iterm port} {
   set net [$iterm getNet]
   while {$net ne "NULL"} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getName] eq $port} {
-        return $port
+        return [list port $port]
       }
     }
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
-      return "undriven net [$net getName]"
+      return [list undriven [$net getName]]
     }
     set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {![regexp {^(BUF|INV)} $master]} {
-      return "[plain_name $inst] ($master)"
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      return [list cell $inst]
     }
     set net [[$inst findITerm A] getNet]
   }
-  return "an unconnected pin"
+  return [list open {}]
+}
+
+# the port, or the first cell other than a buffer or an inverter, in the fan-in of a pin, as text
+proc clock_source {iterm port} {
+  lassign [clock_source_cell $iterm $port] kind value
+  switch $kind {
+    port {return $value}
+    cell {return "[plain_name $value] ([[$value getMaster] getName])"}
+    undriven {return "undriven net $value"}
+    default {return "an unconnected pin"}
+  }
 }
 
 # registers behind the data ports: the first register after each input and the last before each output, through
@@ -364,13 +459,17 @@ proc report_clock_groups {label} {
 # registers, found by halving each group across its longer side. Each clone takes the gate's clock, enable and
 # test enable and stands at its group's centre, so that the tree reaches every clone as it reaches a register
 # and the branch behind it is short: the builder balances a gated branch against the others only as a whole.
-# Returns the number of clones.
-proc clone_clock_gates {limit span_um} {
+# The gates in keep (the bank gates, each with one pin behind it) are left alone. Returns the number of clones.
+proc clone_clock_gates {limit span_um {keep {}}} {
   set block [ord::get_db_block]
   set clones 0
+  set kept [dict create]
+  foreach inst $keep {
+    dict set kept $inst 1
+  }
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![string match ICG* [$master getName]]} {
+    if {![string match ICG* [$master getName]] || [dict exists $kept $inst]} {
       continue
     }
     set output [$inst findITerm GCLK]
@@ -579,4 +678,68 @@ proc place_chain {chain x0 y0 x1 y1} {
       [expr {round($y0 + ($y1 - $y0) * $stage / double($last))}]
     $inst setPlacementStatus PLACED
   }
+}
+
+# the arrival of clk at a pin in a session of one corner, whatever the timer calls that corner, in ps
+proc single_corner_arrival {pin} {
+  sta::worst_slack_cmd max
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $times clk] || [dict size [dict get $times clk]] != 1} {
+    return ""
+  }
+  return [sta::time_sta_ui [lindex [dict values [dict get $times clk]] 0]]
+}
+
+# slew and arrival at every bank clock pin, each traced to its gate, and the setup of the input banks' read data
+# into the read rotator at SS (or the one corner loaded), since the gates' delay scales more from FF to SS than
+# the tree's
+proc report_bank_clock_pins {label corners} {
+  global report_dir
+
+  set lines {}
+  set slews {}
+  set worst ""
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name=~fakeregfile*" *]] {
+    set name [get_property $pin lib_pin_name]
+    if {$name ni {rclk wclk}} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    lassign [clock_source_cell [$inst findITerm $name] clk] kind gate
+    set gate_name [expr {$kind eq "cell" ? [plain_name $gate] : "no gate ($kind)"}]
+    set slew [get_property $pin slew_max]
+    lappend slews $slew
+    if {$worst eq "" || $slew > [lindex $worst 1]} {
+      set worst [list "[plain_name $inst]/$name" $slew]
+    }
+    set line [format "%s/%s behind %s, slew %.1f ps" [plain_name $inst] $name $gate_name $slew]
+    foreach corner $corners {
+      set arrival [expr {[llength $corners] == 1 ? [single_corner_arrival $pin] : [clock_arrival_at $pin $corner]}]
+      if {$arrival eq ""} {
+        fail "[plain_name $inst]/$name has no clock arrival at $corner"
+      }
+      append line [format ", %.1f ps at %s" $arrival $corner]
+    }
+    lappend lines $line
+  }
+  if {![llength $slews]} {
+    fail "no bank clock pin found"
+  }
+  set summary [format "%s: %d bank clock pins, slew %.1f to %.1f ps (worst of %s), worst at %s" $label [llength $slews] \
+    [tcl::mathfunc::min {*}$slews] [tcl::mathfunc::max {*}$slews] [join $corners /] [lindex $worst 0]]
+  set read_data [get_pins -of_objects [get_cells -filter "ref_name==fakeregfile_64x64" *] -filter "direction==output"]
+  # with one corner loaded it is the session's only one
+  set setup_corner [expr {"SS" in $corners ? "SS" : [lindex $corners 0]}]
+  set corner_option [expr {[llength $corners] > 1 ? [list -corner $setup_corner] : {}}]
+  set path [lindex [find_timing_paths -through $read_data -path_delay max {*}$corner_option -group_path_count 1] 0]
+  if {$path eq ""} {
+    fail "no timed path from the input banks' read data at $setup_corner"
+  }
+  append summary [format ", input bank read data setup %+.1f ps at %s into %s" [get_property $path slack] \
+    $setup_corner [get_full_name [get_property $path endpoint]]]
+  puts $summary
+  set file [open $report_dir/${label}_bank_clocks.txt w]
+  puts $file $summary
+  puts $file [join $lines \n]
+  close $file
 }
