@@ -7,7 +7,8 @@
 #     buffers (wire, load_slew, max_length, rebuffer, split, clone), hold buffers (the HB cells, the repair's
 #     hold buffers that were later resized, and the ECO's eco_hold cells), clock tree buffers (clkbuf,
 #     delaybuf, and the leaf balance's _delay and _copy cells), clock gate clones, tile and bank clock chains
-#     (_clock_buffer) and scan port buffers;
+#     (_clock_buffer), the bank clock gates (read_gate and write_gate of the bank wrappers) and their pin
+#     buffers (_rclk_buffer, _wclk_buffer), and scan port buffers;
 #   - hold buffer chains by the pin that they end on and the cell that starts them;
 #   - hops of the scan chains between two top flops, within one clock leaf or across leaves, with and
 #     without hold buffers.
@@ -52,8 +53,17 @@ proc origin {inst} {
   if {[string match ICG* $master] && [regexp {_clone[0-9]+$} $name]} {
     return "clock gate clones"
   }
+  if {[string match ICG* $master] && [regexp {\.(read|write)_gate\.gate$} $name]} {
+    return "bank clock gates"
+  }
+  if {[regexp {_(rclk|wclk)_buffer$} $name]} {
+    return "bank pin buffers"
+  }
+  if {[string match u_tile_*_clock_buffer* $name]} {
+    return "tile clock chains"
+  }
   if {[string match *_clock_buffer* $name]} {
-    return "tile and bank clock chains"
+    return "bank clock chains"
   }
   if {[regexp {^(input|output)[0-9]+$} $name]} {
     return "port buffers"
