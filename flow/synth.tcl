@@ -23,6 +23,17 @@ hierarchy -check -top $design_name
 foreach module $synth_keep_modules {
   setattr -mod -set keep_hierarchy 1 "$module\$*"
 }
+
+# equal registers that must stay apart, as module/wire: the flops that drive each wire are kept from merging
+if {[info exists synth_keep_registers] && [llength $synth_keep_registers]} {
+  yosys proc
+  foreach register $synth_keep_registers {
+    lassign [split $register /] module wire
+    set flops [list "$module\$*/w:$wire" %ci1 "$module\$*/t:\$*dff*" %i]
+    select -assert-min 1 {*}$flops
+    setattr -set keep 1 {*}$flops
+  }
+}
 synth -top $design_name -flatten -noabc
 opt -purge
 

@@ -14,10 +14,19 @@ module dfe_reset_tree
     port_rst_n <= rst_n;
   end
 
-  // second stage, one register per destination
+  // Second stage, one register per destination. Synthesis would merge these equal registers into one flop, which
+  // then drives every destination across the die, so the flow keeps them apart (synth_keep_registers).
+  for (genvar tile = 0; tile < TILES; tile++) begin : tile_reset
+    always_ff @(posedge clk) begin
+      tile_rst_n[tile] <= port_rst_n;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    tile_rst_n <= {TILES{port_rst_n}};
     collector_rst_n <= port_rst_n;
+  end
+
+  always_ff @(posedge clk) begin
     reg_rst_n <= port_rst_n;
   end
 
