@@ -157,7 +157,7 @@ The output banks were moved from the plan's mapping, bank (e + q div 5) mod 32 f
 Changes after layout
 --------------------
 
-Setup misses in the routed top led to two changes of the register block.
+Setup misses in the routed top led to two changes of the register block and one of the reset tree.
 
 .. list-table::
    :header-rows: 1
@@ -178,6 +178,11 @@ Setup misses in the routed top led to two changes of the register block.
      - serious
      - The address decode is registered. Every hit is loaded in every clock from the address port register and trails it by one clock, as the request register trails the request port register. The requester holds the address from the rise of ``reg_req`` until ``reg_ack`` rises, so every use from the start of a request to the capture of the read data sees the hits of that address, also for a request raised while the block is still in reset. The counter's tile index and select are still taken from the address. The acknowledgment latency and the port timing are unchanged.
      - ``test=registers`` (every address written and read), ``test=commits`` (commits and status reads at a(F) + K\ :sub:`status` and one edge before), ``test=lms`` (clears, control writes and counter reads), ``test=reset`` (a request in the first clock after each reset), and the top's timing, which awaits the next run of the top.
+   * - L3
+     - In trial N2 of the gated top, setup at SS missed by 122.6 ps after global route at the enables of the register block's clock gates. The path started at ``collector_rst_n_reg``, the one flop into which synthesis had merged the reset tree's ten second-stage registers, which stood near the tiles, 385 um from the register block, whose gate clocks arrive early at the top of their branches.
+     - serious
+     - The reset tree writes one register per destination and synthesis keeps the ten apart, so that each can be placed near its own destination. The reset timing of Interface is unchanged.
+     - ``test=reset`` and every bench run, equivalence, and the top's timing in the next build (run N3 and the release run).
 
 Bank clock gating
 -----------------

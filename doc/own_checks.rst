@@ -66,8 +66,8 @@ Sign-off run
 #. the builds, one after another at their pinned thread counts: ``make final BLOCK=dfe_tile``, ``make views BLOCK=dfe_tile``, ``make final BLOCK=dfe_top``, ``make vt-tile`` and ``make vt-top``,
 #. the four sign-off runs, two side by side at a time, each at ``SIGNOFF_JOBS`` jobs (6 unless given) and into a folder of its own: ``signoff run signoff/LEVEL.toml --out build/signoff/LEVEL``, first for ``dfe_tile`` and ``dfe_tile_rvt``, then for ``dfe_top`` and ``dfe_top_rvt``, because a top's run reads the passing run of its tile (its levels check, and the tiles' power in its power and drop), with the testbench's long run (``make saturation``, Own simulations, section Long run) beside the tile's two,
 #. the four flat timing sessions, the level reports of both levels at SS and FF, and the Vt mix of both partitions,
-#. the three self-tests below,
-#. the simulations ``make scan-sim`` of both levels and ``make fourstate``, and the engine clock gate check ``make gate-check``.
+#. the four self-tests below,
+#. the simulations ``make scan-sim`` of both levels and ``make fourstate``, the engine clock gate check ``make gate-check`` and the bank clock gate check ``make bank-gate-check``.
 
 Earlier, the sign-off runs ran one after another between the builds. One after another they take about five and a half hours (the top's closed and recovered runs took 124, 112 and 92 minutes at 8, 6 and 13 jobs in runs S9, R2 and R4, the tile's 33 to 78 minutes in S6, S7 and R1), which with the builds is longer than a working session. The background runs write their logs and verdicts as the other steps do (``tools/own_step.sh``). A structure test of the target with ``MAKE=true`` and a stand-in for the sign-off command that failed one level showed the four runs started together, the failing level marked ``FAILED`` and the target exiting non-zero. Starting all four together was wrong: run S10, made in a build folder without a run of the tile, failed its levels check and counted no power for the tiles, and the top's runs of ``make signoff`` would have read the tile's folders while the tile's runs emptied and rewrote them. The tile's runs now come first, and a structure test with the same kind of stand-in (``make signoff MAKE=true SIGNOFF=STAND-IN``, each run 3 s, the recovered tile failing) showed both tile runs ending before either top run started, the failing level marked ``FAILED`` and the target exiting non-zero.
 
@@ -87,7 +87,11 @@ self-test                 broken input                                          
 ``flat_misspelt_port``    the tile's functional SDC with ``scan_en`` misspelt    ``FAIL: a name matched nothing while the design and its constraints were read (1 warnings)``
 ``level_truncated_spef``  the same SPEF as above                                 ``FAIL: 3797 drivers lack extracted parasitics``
 ``vt_slvt``               every second LVT cell of the tile swapped to SLVT      ``FAIL: SLVT is 51.4% of the cells of dfe_tile, above 25%``
+``spef_cut``              the tile's final SPEF cut at half its bytes            ``cut.spef is cut: it ends at line ...``
+``spef_dropped``          the same SPEF with every tenth ``*D_NET`` left out     ``... of ... routed signal nets have no *D_NET``
 ========================  =====================================================  ==========================================================
+
+The last two are the self-test of the SPEF check (``make spef-check-selftest``, ``tools/spef.mk``), which every extraction step runs on the SPEF that it wrote before the stage's output takes its name (``tools/spef_check.tcl``). The check fails unless every signal net of the database that has a wire has a ``*D_NET``, names mapped through ``*NAME_MAP``, and the last ``*D_NET`` ends with its ``*END``. The SPEF is read by ``tools/spef_check.py``, in about 1 s for the tile's 2.4 million lines and 3 s for the top's 4.9 million. The whole tile SPEF must pass with its counts, and the thinned copy must be reported missing exactly the nets that were left out and not as cut. On the tile of M1 the cut copy was reported cut at line 1,188,157 inside a ``*D_NET`` and missing 25,943 of 39,231 nets, and the thinned copy missing 3,923. A file cut exactly after an ``*END`` is caught only by the missing nets, and the check does not read inside a ``*D_NET``.
 
 The swap is made by ``tools/vt_mix_selftest.tcl``, which then runs the Vt check on the copy.
 

@@ -1,20 +1,23 @@
 Own simulations
 ===============
 
-Four simulations of the project's own cover what the sign-off command does not. A four-state simulation of the RTL starts with every register unknown and shows that a reset of the minimum length leaves no control output unknown. The gate check runs the testbench with a checker inside every tile that holds each engine's clock gate enable to its window, which no port shows. The long run of the testbench drives the LMS counters into both limits, which is too long for the list of runs. A shift simulation of the final netlist passes a pattern through every scan chain, since the sign-off command does not trace chains. Each is run by make, exits non-zero on a miss, and has a self-test that must fail on a broken input. The outputs go to ``build/sims/``.
+Five simulations of the project's own and a set of directed cases cover what the sign-off command does not. A four-state simulation of the RTL starts with every register unknown and shows that a reset of the minimum length leaves no control output unknown. The gate check runs the testbench with a checker inside every tile that holds each engine's clock gate enable to its window, which no port shows, and the bank gate check holds each bank clock pin to its accesses. The long run of the testbench drives the LMS counters into both limits, which is too long for the list of runs. A shift simulation of the final netlist passes a pattern through every scan chain, since the sign-off command does not trace chains. Each is run by make, exits non-zero on a miss, and has a self-test that must fail on a broken input. The outputs go to ``build/sims/``.
 
-=============================  ====================================================  ==========================================
-target                         runs                                                  output
-=============================  ====================================================  ==========================================
-``make fourstate``             ``tb/fourstate/fourstate_sim.sh``, top and tile       ``build/sims/fourstate/BLOCK/run.log``
-``make fourstate-selftest``    the same on RTL with one reset removed, both          ``build/sims/fourstate_selftest/BLOCK/``
-``make gate-check``            ``tb/gate_check/gate_check.sh``, every bench run      ``build/sims/gate_check/runs/``
-``make gate-check-selftest``   the same on RTL with ``engine_enable`` stuck at 1     ``build/sims/gate_check_selftest/``
-``make saturation``            ``tb/long/saturation.sh``, ``test=saturation``        ``build/sims/saturation/run.log``
-``make saturation-selftest``   the same on RTL whose counters wrap                   ``build/sims/saturation_selftest/``
-``make scan-sim BLOCK=...``    ``tb/scan/scan_sim.sh`` on the final netlist          ``build/sims/scan/BLOCK/scan.log``
-``make scan-sim-selftest``     the same on a netlist with two chains crossed         ``build/sims/scan_selftest/BLOCK/``
-=============================  ====================================================  ==========================================
+=================================  ====================================================  ==========================================
+target                             runs                                                  output
+=================================  ====================================================  ==========================================
+``make fourstate``                 ``tb/fourstate/fourstate_sim.sh``, top and tile       ``build/sims/fourstate/BLOCK/run.log``
+``make fourstate-selftest``        the same on RTL with one reset removed, both          ``build/sims/fourstate_selftest/BLOCK/``
+``make gate-check``                ``tb/gate_check/gate_check.sh``, every bench run      ``build/sims/gate_check/runs/``
+``make gate-check-selftest``       the same on RTL with ``engine_enable`` stuck at 1     ``build/sims/gate_check_selftest/``
+``make bank-gate-check``           ``tb/bank_gate/bank_gate_check.sh``, every bench run  ``build/sims/bank_gate_check/runs/``
+``make bank-gate-check-selftest``  the same with output bank 5's read gate open         ``build/sims/bank_gate_selftest/``
+``make collision-cases``           ``tests/cases/bank_collision.sh``, four cases         ``build/sims/collision_cases/``
+``make saturation``                ``tb/long/saturation.sh``, ``test=saturation``        ``build/sims/saturation/run.log``
+``make saturation-selftest``       the same on RTL whose counters wrap                   ``build/sims/saturation_selftest/``
+``make scan-sim BLOCK=...``        ``tb/scan/scan_sim.sh`` on the final netlist          ``build/sims/scan/BLOCK/scan.log``
+``make scan-sim-selftest``         the same on a netlist with two chains crossed         ``build/sims/scan_selftest/BLOCK/``
+=================================  ====================================================  ==========================================
 
 The scan targets read ``build/BLOCK/final/BLOCK.v``, and the top also reads the tile's final netlist for its eight instances. ``SCAN_NETLIST`` and ``TILE_NETLIST`` name other netlists. The targets do not build the netlists, and a missing netlist fails the check. Verilator builds with ``SIM_THREADS`` jobs (3).
 
@@ -55,6 +58,18 @@ The tile is also simulated alone, with the RTL files of ``designs/dfe_tile.json`
 The self-test removes the reset of one register in a copy of an RTL file under ``build/sims/fourstate_selftest/`` (``tb/fourstate/drop_reset.py``) and must see the check fail with an unknown output. At the top it is ``busy`` of the register block, and in the tile the LMS counters.
 
 Note that an RTL simulator takes an unknown ``if`` condition as false. A register whose unknown value reaches only such conditions is therefore not seen. With its reset removed, the tile's ``running`` passes the check, because ``if (running)`` leaves ``position`` at its reset value and the first ``in_start`` sets ``running``. The gate-level runs of the sign-off command from random start states cover such registers.
+
+Bank clock gate check
+---------------------
+
+Each bank clock pin rises only in the clocks with an access of its kind (Architecture, section Bank clocks), and a gate that stays open changes no port. The module ``dfe_bank_gate_check`` (``tb/bank_gate/dfe_bank_gate_check.sv``) is bound into every ``dfe_ram_in`` and ``dfe_ram_out``. At each rising edge it takes the macro's ``ren_in`` and ``wen_in`` (or ``scan_en``), which is what the gate's latch holds, and it counts the edges of ``rclk`` and ``wclk`` from one falling edge to the next. A clock with its access high and no edge is a missing edge, and a clock with more edges than accesses an extra edge. Judging starts one clock after the first clock of reset. At the end of a run it prints the edges and idle clocks of each pin kind, and a run that compared no edge fails. ``tb/bank_gate/bank_gate_check.sh`` builds and runs the bench as the engine clock gate check does, and a run fails unless all four pin kinds (input read, input write, output read, output write) compared edges.
+
+On the RTL all 12 runs pass. The workload run compares 67,840 input read, 54,687 input write, 22,044 output read and 108,544 output write edges, that is 37.5%, 30.2%, 12.2% and 60.0% of the 5,650 clocks of each of the 32 banks, fill and drain included. The self-test applies ``tb/bank_gate/read_gate_open.patch`` to a copy of the RTL, which opens the read gate of output bank 5 in every clock, and passes only when every run fails on that pin's extra edge. Only the extra edge is tested by the self-test. The bench never raises ``scan_en``, so the branch of mode ``shift`` runs only in the collision cases, and the check reads the RTL alone.
+
+Bank collision cases
+--------------------
+
+A read and a write of one bank word in one clock race in the macro, so each bank wrapper asserts that they never meet. ``tests/cases/bank_collision_tb.sv`` drives one ``dfe_ram_in`` and one ``dfe_ram_out`` with the bank gate checker bound, through reset, four clocks in mode ``shift``, a read and a write in one clock and a read-back. ``tests/cases/bank_collision.sh`` runs it with Verilator four times. With one word for both accesses each wrapper must stop on its own assertion, and with two words each must run to its end with the data read back.
 
 Engine clock gate check
 -----------------------

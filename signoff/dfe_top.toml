@@ -19,6 +19,11 @@ gds = "$final/dfe_top.gds"
 figure = "power_mw"
 max = 420.0
 
+# the worst rail's static drop, with the banks' current falling with their gated clocks
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.1
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dfe_top.func.sdc"]
