@@ -1,8 +1,5 @@
-// The clock gate of one bank clock pin (Architecture, section Bank clocks). It is a wrapper of its own, apart from
-// the register gates of dfe_clock_gate, because the top's clock stage treats it apart: the tree's bank tap drives the
-// gate's clock pin, and a buffer chain of the clock stage runs from the gate's output to the macro pin, so that a
-// strong buffer drives the pin. The gate opens in exactly the clocks whose access enable was high at the rising
-// edge, and the test enable opens it in every clock.
+// Kept apart from dfe_clock_gate, because the top's clock stage finds the bank gates by this wrapper and drives
+// each macro pin from the gate through a buffer of its own.
 module dfe_bank_clock_gate (
   input  logic clk,
   input  logic enable,
