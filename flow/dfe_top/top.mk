@@ -12,7 +12,8 @@ dfe_top_floorplan_inputs := flow/dfe_top/views.tcl flow/dfe_top/pdn.tcl $(dfe_to
 dfe_top_global_place_inputs := flow/dfe_top/views.tcl flow/dfe_top/scan.tcl $(dfe_top_tile_ss)
 dfe_top_place_inputs := flow/dfe_top/backend.tcl flow/dfe_top/views.tcl $(dfe_top_tile_ss)
 dfe_top_route_inputs := flow/dfe_top/backend.tcl
-dfe_top_clock_inputs := flow/dfe_top/backend.tcl flow/dfe_top/views.tcl flow/dfe_top/clock_taps.tcl flow/dfe_top/scan_leaves.tcl $(dfe_top_tile_ss) $(dfe_top_tile_ff)
+dfe_top_clock_repair_inputs := flow/dfe_top/backend.tcl flow/dfe_top/views.tcl flow/dfe_top/clock_taps.tcl flow/dfe_top/scan_leaves.tcl $(dfe_top_tile_ss) $(dfe_top_tile_ff)
+dfe_top_clock_inputs := flow/dfe_top/backend.tcl flow/dfe_top/views.tcl flow/dfe_top/clock_taps.tcl $(dfe_top_tile_ss) $(dfe_top_tile_ff)
 dfe_top_global_route_inputs := flow/dfe_top/backend.tcl flow/dfe_top/views.tcl $(dfe_top_tile_ss) $(dfe_top_tile_ff)
 dfe_top_eco_inputs := flow/dfe_top/backend.tcl flow/dfe_top/views.tcl $(dfe_top_tile_ss) $(dfe_top_tile_ff)
 
@@ -20,7 +21,8 @@ $(eval $(call synth_stage,dfe_top))
 $(eval $(call openroad_stage,dfe_top,floorplan,build/dfe_top/synth.v))
 $(eval $(call openroad_stage,dfe_top,global_place,build/dfe_top/floorplan.odb))
 $(eval $(call openroad_stage,dfe_top,place,build/dfe_top/global_place.odb))
-$(eval $(call openroad_stage,dfe_top,clock,build/dfe_top/place.odb))
+$(eval $(call openroad_stage,dfe_top,clock_repair,build/dfe_top/place.odb))
+$(eval $(call openroad_stage,dfe_top,clock,build/dfe_top/clock_repair.odb))
 $(eval $(call openroad_stage,dfe_top,global_route,build/dfe_top/clock.odb))
 $(eval $(call openroad_stage,dfe_top,route,build/dfe_top/global_route.odb))
 
