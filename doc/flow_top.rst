@@ -27,7 +27,11 @@ Clock tree
 ----------
 
 The clock stage loads SS and FF in one session, repairs setup at SS and hold at FF, and estimates the
-clock wires with the M5 values (``set_wire_rc -clock -layer M5``).
+clock wires with the M5 values (``set_wire_rc -clock -layer M5``). It runs as two sessions:
+``clock_repair`` builds the tree, hangs the tiles and banks on it and repairs timing, and ``clock`` mirrors
+the cells (``optimize_mirroring``) and makes the stage's checks and reports. In one session with the
+repairs, the mirroring of two runs from one placed database differed in one cell (run Q1), while in a
+session of its own it gave the same result every time.
 
 Before the tree is built, the ``clk`` pins of the eight tiles and the clock pins of the 128 bank gates
 are taken off the clock net, and each bank's ``rclk`` and ``wclk`` off its gate, so that the builder

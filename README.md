@@ -2,7 +2,7 @@
 
 Tutuila-DFE is a four-lane crosstalk-cancelling PAM4 decision-feedback equalizer for the receive DSP of a 400G-FR8 optical module, in ASAP7 at 1.0625 GHz (941 ps). It takes 25 six-bit samples of each lane in every clock and returns 25 Gray-coded decisions of each lane. The stream is cut into blocks of 16 warm-up and 64 decided symbols, which 32 block engines decide at one symbol per clock. The engines sit four to a tile in eight copies of the hardened tile `dfe_tile`, and the top `dfe_top` reorders samples and decisions through 64 two-port SRAM banks.
 
-The RTL is frozen (see the specification, section RTL freeze), with two later changes of the top's register block for timing (design review, rows L1 and L2). The tile outline is 90.288 x 90.18 um and the die outline 461.7 x 307.8 um with a north-east notch of 138.51 x 107.73 um.
+The RTL is frozen (see the specification, section RTL freeze), with two later changes of the top's register block and one of its reset tree for timing (design review, rows L1 to L3), and the gating of every bank clock pin by its own access, with S14's power and drop reports as the reason (Architecture, section Bank clocks; design review, rows D1 and B1 to B4). The tile outline is 90.288 x 90.18 um and the die outline 461.7 x 307.8 um with a north-east notch of 138.51 x 107.73 um.
 
 ![dfe_top routed, run M1](runs/dfe_top_routed_m1.png)
 
@@ -10,7 +10,7 @@ The picture shows the routed top of run M1, the clean run of `make signoff`: the
 
 ## Targets and results
 
-This README's figures and its lists of what is closed and open stand as of the commit that last changed this file. Its figures come from run M1, one `make signoff SIGNOFF_FLAGS=--record` at commit 1702ab9 in a clone on an empty build folder of its own (sign-off runs S12 to S15, all SIGNOFF PASS, and every own check passed). M1 built each stage by make at the pinned thread counts (tile 4, top 12) over several sessions, each stage again where the content of its inputs changed, so the last call found every stage current at 1702ab9 and rebuilt nothing; its tile equals run T8 and its tile's Vt recovery V1. The flow at the head of main differs from 1702ab9 only in the top's global route stage, ECO and Vt stage, which read the SDC again once the wires are estimated or read (commit 02adff8, run K5); its clean run M2 has rebuilt the top's global route stage at 12 threads (44,763 own cells at that point, 3,360 hold buffers, against M1's 45,300 and 3,892), and the later stages are not yet run. Release 1.0 (tag `release-1.0`, commit 0234c80: the top of runs E4 and V4 with the tile of T8 and V1, signed off in S6, S7, S9 and R2, with the release bars passed in R1 and R4 and the hand-off views of run H2) stays the released state; M1 has not been through `signoff run --release` or `make handoff`. Run E5 is signed off in S11. Earlier runs are described in runs/index.rst. The release note is doc/release.rst.
+This README's figures and its lists of what is closed and open stand as of the commit that last changed this file. Its figures come from run M1, one `make signoff SIGNOFF_FLAGS=--record` at commit 1702ab9 in a clone on an empty build folder of its own (sign-off runs S12 to S15, all SIGNOFF PASS, and every own check passed). M1 built each stage by make at the pinned thread counts (tile 4, top 12) over several sessions, each stage again where the content of its inputs changed, so the last call found every stage current at 1702ab9 and rebuilt nothing; its tile equals run T8 and its tile's Vt recovery V1. M1's top clocks its banks in every cycle. The head of main gates each bank clock pin by its own access (commits 5d50da5 and c0a430f), keeps the reset tree's ten second-stage registers apart in synthesis (a027726), checks every SPEF that the flow writes (78c16ac), and reads the SDC again in the top's global route stage, ECO and Vt stage once the wires are estimated or read (02adff8, run K5). Its top is not signed off yet: trial N2 built the gated top through global route before the reset tree fix, trial N3 builds it after the fix, and the clean run M3 of release 1.1 is under way (see the open list). The rows marked gated give those trials' figures and estimates. Release 1.0 (tag `release-1.0`, commit 0234c80: the top of runs E4 and V4 with the tile of T8 and V1, signed off in S6, S7, S9 and R2, with the release bars passed in R1 and R4 and the hand-off views of run H2) stays the released state; M1 has not been through `signoff run --release` or `make handoff`. Run E5 is signed off in S11. Earlier runs are described in runs/index.rst. The release note is doc/release.rst.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -33,33 +33,36 @@ This README's figures and its lists of what is closed and open stand as of the c
 | Flat timing | met at SS and FF in both modes | setup +11.4 ps at SS, hold +5.2 ps at FF, in both modes | own checks on M1 with the tile of T8 |
 | Outline | 1.5:1 with a 30% x 35% north-east notch | 461.7 x 307.8 um, notch 138.51 x 107.73 um | P2 to M1 |
 | Tile utilization | 60% at start | core sized at 60%, 64.0% routed | T8, own level report on M1 |
+| Top power, gated | goal at most 420 mW at the workload | not measured; about 350 mW estimated from S14's power report and the bank pins' counted rates (M1: 588.0 mW ungated) | estimate in runs/index.rst |
+| Top drop, gated | goal at most 1.1% on each rail | not measured (M1: 1.435% ungated) | |
+| Bank clock pins, gated | every pin behind its own gate, clock slew at most 60 ps at TT | 128 of 128 traced to `clk` through their own gate; slew 28.2 to 30.5 ps at TT and 42.4 to 44.7 ps at SS after the clock stage; input bank read data +224.3 ps at SS | N2 |
 | Static IR drop | 0.5% in the tile, 1.5% in the top | tile 0.120% at 11.4 mW; top 1.435% on VDD and 1.349% on VSS (10.0 mV worst), with each tile at the 11.4 mW of its own run; 588.0 mW | S12; S14 ir check |
 | Vt mix | SLVT at most 25%, then 35% RVT by ECO | closed: tile 2.3% SLVT, 5.3% RVT; top 0.9% SLVT, 15.4% RVT. Recovered: tile 36.0% RVT, 2.3% SLVT; top 36.0% RVT, 0.9% SLVT | own Vt mix checks on M1 |
 | Recovered levels | sign-off passes on the recovered database of every level | tile SIGNOFF PASS (S13, 28 checks); top SIGNOFF PASS (S15, 30 checks, with `[frozen]` against the closed top: 9,374 cells changed flavour, none added, moved or rerouted; setup +11.6 ps, hold +5.2 ps, drop 1.435%, 586.4 mW); release bars passed on release 1.0's recovered levels (R1, R4), not run on M1 | S13, S15; R1, R4 |
 
 ## What is closed and what is open
 
-Closed: one `make signoff` from a clean checkout ending in SIGNOFF PASS at every level with every own check passing (run M1 at commit 1702ab9: S12 on the closed tile, S13 on the recovered tile, S14 on the closed top, S15 on the recovered top), and the earlier sign-offs of each level (S6, S7 and R1 on the tile of T8 and V1; S9, R2 and R4 on the top of E4 and V4, release 1.0; S11 on E5), the specification (doc/), the reference model and testbench, the RTL at full size with `TILE_ENGINES` = 4 and its freeze, constraints for modes `func` and `shift` at both levels, the make flow from RTL to GDS at both levels with the top's ECO (slew and hold repair on the routed wires, then setup by Vt swaps that change no wire, and hold misses mended by slower flavours), flat timing across the hierarchy at SS and FF in both modes on the closed and on the recovered levels, the Vt recovery of both levels (36.0% RVT in each partition, the tile's SLVT 2.3% and the top's 0.9%), the hand-off views from the recovered databases (`make handoff`, run H2 on release 1.0), the scan shift simulation of every chain (of M1's closed netlists, and of release 1.0's recovered netlists), the project's own checks and simulations, the testbench's long run of 5.4 million clocks for the LMS counters' saturation and the frame count's wrap (`make saturation`, passed in M1's `make signoff`, with a self-test on RTL whose counters wrap; not run by CI or the sign-off command), and CI.
+Closed: one `make signoff` from a clean checkout ending in SIGNOFF PASS at every level with every own check passing (run M1 at commit 1702ab9: S12 on the closed tile, S13 on the recovered tile, S14 on the closed top, S15 on the recovered top), and the earlier sign-offs of each level (S6, S7 and R1 on the tile of T8 and V1; S9, R2 and R4 on the top of E4 and V4, release 1.0; S11 on E5), the specification (doc/), the reference model and testbench, the RTL at full size with `TILE_ENGINES` = 4 and its freeze, constraints for modes `func` and `shift` at both levels, the make flow from RTL to GDS at both levels with the top's ECO (slew and hold repair on the routed wires, then setup by Vt swaps that change no wire, and hold misses mended by slower flavours), flat timing across the hierarchy at SS and FF in both modes on the closed and on the recovered levels, the Vt recovery of both levels (36.0% RVT in each partition, the tile's SLVT 2.3% and the top's 0.9%), the hand-off views from the recovered databases (`make handoff`, run H2 on release 1.0), the scan shift simulation of every chain (of M1's closed netlists, and of release 1.0's recovered netlists), the gating of the bank clocks in the RTL and in the top's clock stage with the bank gate check and its self-test, the collision cases and the block clock pin check (sign-off's lock, design, bench, coverage and mutants checks pass on the gated RTL), the SPEF completeness check of every extraction step with its self-test, the project's own checks and simulations, the testbench's long run of 5.4 million clocks for the LMS counters' saturation and the frame count's wrap (`make saturation`, passed in M1's `make signoff`, with a self-test on RTL whose counters wrap; not run by CI or the sign-off command), and CI.
 
 Open, each with a row of its own in signoff/pending where it is a target of the project's plan (no sign-off check fails):
-- The top's own logic is 45,396 own standard cells in M1's final database by `tools/cell_census.tcl` (27,965 of the synthesized netlist, 5,695 buffers kept by global placement, 4,009 cells of the clock tree and its leaf balance, 3,950 hold buffers, 2,380 repair buffers and clones, 893 port buffers, 348 clock gate clones, 155 in the tile and bank clock chains) against the 36,000 that the plan sets for the routed top's own logic (Specification, section Sizes); sign-off's size check counts the synthesized netlist, 33,806 cells, and passes. Five attempts: ordering the scan chains by clock leaf took 1,573 cells off the clock stage and is in the flow (K1; P14 44,891 own standard cells, E5 44,906 and signed off in S11, M1 45,396); keeping no buffers from global placement (+4,316 cells, K2), leading the input port registers' leaves (+186 hold buffers, K3) and delay cells in the leaf balance (-769 cells, but registers spread over 160 ps, K4) did not serve; reading the SDC again once the wires are estimated at global route (K5) took 533 hold buffers off that stage's input port paths and is in the flow at the head of main, not yet built into a top. K5 also measured the hold buffers' own budget on M1's extraction at FF: with 10 ps kept, their paths' slack would pay for at most 872 of its 3,924 HB cells, so even a top without any hold buffer would hold about 41,400 own cells. What limits the count: after global placement the synthesized netlist alone is about 28,000 cells and its buffers about 5,700, the port buffers 893, the tree without its balance chains about 1,500, so 36,000 would need a smaller synthesized netlist or a tree that needs no balance chains. The block is about 356,000 cells against the customer's estimate of about 186,000 (tile 38,810 against 21,000, within its 42,000 ceiling).
-- The banks' clocks still run in every cycle. Gating them would cut about two thirds of the banks' 449 mW and widen the drop's margin, and it is not done.
+- The top's own logic is 45,396 own standard cells in M1's final database by `tools/cell_census.tcl` (27,965 of the synthesized netlist, 5,695 buffers kept by global placement, 4,009 cells of the clock tree and its leaf balance, 3,950 hold buffers, 2,380 repair buffers and clones, 893 port buffers, 348 clock gate clones, 155 in the tile and bank clock chains) against the 36,000 that the plan sets for the routed top's own logic (Specification, section Sizes); sign-off's size check counts the synthesized netlist, 33,806 cells, and passes. Five attempts: ordering the scan chains by clock leaf took 1,573 cells off the clock stage and is in the flow (K1; P14 44,891 own standard cells, E5 44,906 and signed off in S11, M1 45,396); keeping no buffers from global placement (+4,316 cells, K2), leading the input port registers' leaves (+186 hold buffers, K3) and delay cells in the leaf balance (-769 cells, but registers spread over 160 ps, K4) did not serve; reading the SDC again once the wires are estimated at global route (K5) took 533 hold buffers off that stage's input port paths and is in the flow at the head of main, not yet built into a top. K5 also measured the hold buffers' own budget on M1's extraction at FF: with 10 ps kept, their paths' slack would pay for at most 872 of its 3,924 HB cells, so even a top without any hold buffer would hold about 41,400 own cells. What limits the count: after global placement the synthesized netlist alone is about 28,000 cells and its buffers about 5,700, the port buffers 893, the tree without its balance chains about 1,500, so 36,000 would need a smaller synthesized netlist or a tree that needs no balance chains. The block is about 356,000 cells against the customer's estimate of about 186,000 (tile 38,810 against 21,000, within its 42,000 ceiling). The gated top's census at global route in N2 reads 46,905 own cells (3,296 hold buffers, 5,866 clock tree and leaf balance cells, and the 128 bank gates, 128 bank chain buffers and 128 bank pin buffers counted apart).
+- The gated top is not signed off. Its power and drop goals are not yet measured, and the decision against the output banks' staging register rests on estimates (runs/index.rst, Output bank staging register). Release 1.1 is its clean run M3: a clone at the head on an empty build folder, whose stages make builds at the pinned thread counts and which is resumed by make where it outlasts a session, then `make signoff SIGNOFF_FLAGS=--record`, `signoff run --release` on both recovered levels and `make handoff`. M3_PROGRESS
 - Sign-off reads its DRC deck on the windows that it draws: 36 of the tile's 100 and 292 of the die's 1,457 (S12 to S15, as in S6, S9, R2 and R4). In the tile, 64 of its 11,189 RTL compare points (pre-sum registers) rest on 20,000 random cycles rather than a proof.
 - Three mutants of the tile survive sign-off's mutation check. Each changes only the enable of a clock gate and no port, and the bench may not reach inside the design. The engine clock gate check (`make gate-check`, in CI), a checker bound into every tile, failed on each of them applied as a patch to a copy of the RTL (the second in three runs of an earlier build of the check), and its self-test applies the first.
 - The scan shift simulation uses copies of the kit's cell models that drive flop outputs in the nonblocking region, and Verilator simulates two states (doc/own_sims.rst).
 - In flat timing the port delays count from the mean clock arrival of every register in the session, tile registers included, so its port paths are not directly comparable with the top's own sign-off (doc/own_checks.rst).
-- No top has been built or signed off with the flow at the head of main: it differs from M1's (commit 1702ab9) in the SDC read again in the top's global route stage, ECO and Vt stage (commit 02adff8), built so far only up to global route (trial K5, and run M2 at 12 threads, which continues from M1's clock stage). `make signoff` from a clean checkout at the head would rebuild the top from its global route stage; M1 itself took its builds over several sessions, resumed by make from saved stages, since the builds take about eight hours and the sign-off runs and own checks about four more.
+- No top has been fully built with the flow at the head of main. N2 (gated banks, before the reset tree fix) reached global route with setup at -122.6 ps at the register block's gate enables, the miss that the reset tree fix (design review, row L3) addresses; N3 after the fix N3_PROGRESS. The gated top's clock stage grew the tree and its leaf balance to 5,866 cells against M1's 4,009, because on the new placement the raw tree spread 201.4 ps at SS against 167.1 ps, with the late 2% of the leaves behind clock gate clones and in the south-east corner.
 - `at_mean_arrival` chooses the ports' reference register from the timing at the moment the SDC is read. The top's global route stage, ECO and Vt stage read the SDC before any wire was estimated or read, so in M1 they timed port paths against a register chosen on timing without wires: its Vt stage read -2.7 ps of hold at FF (and -5.5 ps on the scan enable's paths with the scan inputs released) where the same database with the SDC read after the SPEF reads +5.2 ps, and its global route stage added hold buffers at the ports that extraction does not need (run K5). The flow at the head of main reads the SDC again once the wires are there in those three stages; no top has been built with it. The tile's global route stage and ECO read their SDC in the same order and are left as they are, since the tile is signed off and a change there rebuilds every level. (The earlier reading, that the flow's two-corner sessions refer the ports to another register than sign-off's one-corner sessions, was refuted in K5: on M1's final database the two read the port paths within 0.5 ps.)
-- The extraction steps do not check that the SPEF they wrote is whole: in M1 a full disk cut the recovered top's SPEF to 18 MB while the extraction's log read complete (the folder was built again).
-- The top's stages are not exactly repeatable. The clean run's clock stage, on the same placed database as P14's and at the same 12 threads, mirrored 15,387 cells against P14's 15,384 in its last detailed placement, with every other line of its log equal, and the global route stages that followed diverged (P14: setup +30.4 ps and hold +9.7 ps at the end of the stage; the clean run: +2.4 ps and -0.6 ps). So the clean run will not reproduce P14 or E5, and it is judged on its own figures. The cause inside the placer was not found.
+- The bank gate check reads the RTL alone, and its self-test tries only an extra edge. The bench never raises `scan_en`, so the gates' shift branch runs only in the collision cases. The wrappers' collision checks run in RTL simulations only, since the netlists hold no wrappers, where the macro models' old checks also ran in the gate-level runs (while disarmed by the gated pins, design review, row B1).
+- The top's stages were not exactly repeatable. The clean run M1's clock stage, on the same placed database as P14's and at the same 12 threads, mirrored 15,387 cells against P14's 15,384, and the global route stages that followed diverged (P14: setup +30.4 ps and hold +9.7 ps at the end of the stage; M1: +2.4 ps and -0.6 ps). Trial Q1 ran the gated top's clock stage twice from one placed database with a digest after each step: all agreed up to the mirroring, which differed in one cell, while the mirroring alone in sessions of its own gave one result every time. The clock stage now mirrors in a session of its own (commit 91c447c). The tile's place and clock stages and the top's place stage still mirror in the session of their other steps, and the later top stages were not compared run against run.
 
 ## Using the repository
 
-The test command is `make ci` (what `.ci/run` calls). It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the four-state simulations and their self-test, the engine clock gate check and its self-test, the tile through global placement with the floorplan check and its self-test, the tile's views from placement, the top's synthesis, and `signoff run --early` on both levels.
+The test command is `make ci` (what `.ci/run` calls). It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the four-state simulations and their self-test, the engine clock gate check and the bank clock gate check with their self-tests, the bank collision cases, the tile through global placement with the floorplan check and its self-test, the tile's views from placement, the top's synthesis, and `signoff run --early` on both levels.
 
 `make signoff` builds every level from a clean checkout to GDS, recovers the Vt of the tile (`make vt-tile`) and of the top (`make vt-top`), runs `signoff run` on the closed and the recovered tile side by side (`signoff/dfe_tile.toml`, `signoff/dfe_tile_rvt.toml`) and then on the closed and the recovered top (`signoff/dfe_top.toml`, `signoff/dfe_top_rvt.toml`), each at `SIGNOFF_JOBS` jobs (6 unless given) and with `SIGNOFF_FLAGS` added (`--record` after a change that moves the figures), since a top's run reads its tile's run, with the testbench's long run (`make saturation`) beside the tile's runs, and then the project's own checks: flat timing across the hierarchy in OpenSTA, utilization, clock latency and skew of each level, the Vt mix of each partition, the scan shift simulation of every chain, the four-state simulation after reset and the engine clock gate check (doc/own_checks.rst, doc/own_sims.rst). It fails when any step fails, and only SIGNOFF PASS counts as a pass of the sign-off steps. The SDC sets no clock-path slew limit, so the clock-path slew script that the statement of work asks for where it does is not written, and signoff's own clock slew limit applies.
 
-Other targets: `make synth|floorplan|global_place|place|clock|global_route|route|eco|final BLOCK=dfe_tile|dfe_top` and `make eco_vt BLOCK=dfe_top` (the final stage of the top takes the database of `eco_vt`, see doc/flow_top.rst), where the tile runs at `TILE_THREADS` (4) and the top at `TOP_THREADS` (12, as runs P12 and P13; runs P10 and E1 were made at 8), the counts that the runs were made with, because the router's result depends on them; `make views BLOCK=dfe_tile`, `make vt-tile` and `make vt-top` (the Vt recovery of each level, into build/BLOCK/vt/), `make handoff` (the hand-off views of the recovered block, into build/handoff/, see doc/integration.rst), `make picture|routed-picture BLOCK=...`, `make check-floorplan BLOCK=... STAGE=...`, `make own-checks`, `make own-checks-selftest`, `make fourstate`, `make gate-check`, `make saturation`, `make scan-sim BLOCK=...`. Results land under build/, which may be a link to a cache folder. See doc/flow.rst and doc/flow_top.rst.
+Other targets: `make synth|floorplan|global_place|place|clock|global_route|route|eco|final BLOCK=dfe_tile|dfe_top` and `make eco_vt BLOCK=dfe_top` (the final stage of the top takes the database of `eco_vt`, see doc/flow_top.rst), where the tile runs at `TILE_THREADS` (4) and the top at `TOP_THREADS` (12, as runs P12 and P13; runs P10 and E1 were made at 8), the counts that the runs were made with, because the router's result depends on them; `make views BLOCK=dfe_tile`, `make vt-tile` and `make vt-top` (the Vt recovery of each level, into build/BLOCK/vt/), `make handoff` (the hand-off views of the recovered block, into build/handoff/, see doc/integration.rst), `make picture|routed-picture BLOCK=...`, `make check-floorplan BLOCK=... STAGE=...`, `make own-checks`, `make own-checks-selftest`, `make fourstate`, `make gate-check`, `make bank-gate-check`, `make collision-cases`, `make spef-check-selftest` (on the final tile), `make saturation`, `make scan-sim BLOCK=...`; `tools/bank_clocks.tcl` reports every bank clock pin of a top database in one corner. Results land under build/, which may be a link to a cache folder. See doc/flow.rst and doc/flow_top.rst.
 
 Tools needed: the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), Yosys with read_slang, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout with its Python module, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 
@@ -70,7 +73,8 @@ Tools needed: the machine's `signoff` command (the project's sign-off; only SIGN
 | rtl/ | SystemVerilog RTL, one module per file |
 | models/ | simulation models of the two SRAM macros |
 | model/ | reference model |
-| tb/ | top-level testbench, four-state and scan shift simulations |
+| tb/ | top-level testbench, four-state and scan shift simulations, engine and bank clock gate checks |
+| tests/ | directed cases (the bank collision cases) |
 | constraints/ | SDC by level and mode |
 | flow/ | Tcl flow library and per-block setup, floorplan, clock, routing and ECO files |
 | tools/ | floorplan check, own sign-off checks, the CI script, and the cell census and hold budget scripts of the run records |
