@@ -250,9 +250,12 @@ half a row (0.27), so that the top's M5 straps reach the outer rails of the row 
 tile rows. With a full row those two VSS rails were fed only along M1 and M2 from the gaps between the
 tiles, about 45 um away, and read 64 mV of drop in run P10.
 
-Each bank draws about 10 mA: the Liberty gives 1.345 pJ for every edge of ``rclk`` and ``wclk``,
-5.7 mW with both clocks running in every cycle, and the specification adds 1.5 mW for a 64x64 bank and
-0.8 mW for a 32x46 bank. An instance grid for each bank size lays M5 straps 0.408 wide, 1.2 apart in
+Each bank drew about 10 mA while both its clocks ran in every cycle: the Liberty gives 1.345 pJ for
+every edge of ``rclk`` and ``wclk``, 5.7 mW a bank, and the specification adds 1.5 mW for a 64x64 bank
+and 0.8 mW for a 32x46 bank. Each clock pin now has a gate of its own that passes only the clocks with
+an access (Architecture, section Bank clocks), so a bank's clock power follows its access rates, which
+the workload run counts at 37.5% and 30.2% of the clocks for an input bank's reads and writes and 12.2%
+and 60.0% for an output bank's. An instance grid for each bank size lays M5 straps 0.408 wide, 1.2 apart in
 each net (six pairs on a 64x64 bank, four on a 32x46 bank), which join the banks' M4 supply pins and
 reach the top's M6 and M8 straps through stacks of up to six rows of cuts. In run P10 the banks' straps were 0.12 wide
 with stacks of two cut rows, about 14 ohm a stack, and the banks read 63 mV of drop. Stacks that filled the
@@ -301,7 +304,8 @@ Clock plan
 ----------
 
 ``clk`` enters at the centre of the south edge. One tree reaches the top's flops and clock gates,
-the clock pins of the eight tiles and the 64 clock pins of the banks.
+the clock pins of the eight tiles and the 128 gates of the banks' clock pins, each of which drives
+its pin through a buffer of its own.
 
 - The port registers on the west, east and south edges are balanced as one group, because every port
   budget counts from their mean arrival. Their arrivals must lie within 30 ps of that mean.
