@@ -391,7 +391,7 @@ The supply is one VDD and one VSS, at 0.63 V at SS, 0.7 V at TT and 0.77 V at FF
      - 2%
      - 14 mV
 
-Each clock pin of a bank is gated by that pin's own access (Architecture, section Bank clocks). The top then has two goals at the workload, which its sign-off configurations carry: at most 420 mW, and at most 1.1% of static drop on each rail, inside its share of 1.5%. The top of release 1.0, with the bank clocks running in every cycle, read 588.0 mW and 1.435% (run S14).
+Each clock pin of a bank is gated by that pin's own access (Architecture, section Bank clocks). The top then has two goals at the workload, which its sign-off configurations carry: at most 420 mW, and at most 1.1% of static drop on each rail, inside its share of 1.5%. With the bank clocks running in every cycle, the top of run M1 read 588.0 mW and 1.435% (sign-off run S14).
 
 The chip feeds each rail from bumps on a 40 um grid, and the top's analysis takes those points on M9 as its sources. The top's mesh on M8 and M9 covers the whole block and reaches the tiles' M5 straps, which are their supply pins, through via stacks. The M8 straps cross each tile at a pitch of 20 um or less. The tile's own analysis is fed at those crossing points, so the drop along its M5 straps is counted in the tile's share. By the plan's estimate that drop is about 6.8 mV with feed points 40 um apart at about 10 mW per tile. It falls with the square of the spacing to about 1.7 mV at 20 um. The trial tile has 76% more cells than planned, and if its power grows in step the drop at 20 um is about 3.0 mV, close to the tile's share. The top's M8 straps cross each tile every 10.8 um (see Floorplan, section Power grid), which brings that estimate to about 0.9 mV.
 
