@@ -29,9 +29,10 @@ Clock tree
 The clock stage loads SS and FF in one session, repairs setup at SS and hold at FF, and estimates the
 clock wires with the M5 values (``set_wire_rc -clock -layer M5``). It runs as two sessions:
 ``clock_repair`` builds the tree, hangs the tiles and banks on it and repairs timing, and ``clock`` mirrors
-the cells (``optimize_mirroring``) and makes the stage's checks and reports. In one session with the
-repairs, the mirroring of two runs from one placed database differed in one cell (run Q1), while in a
-session of its own it gave the same result every time.
+the cells (``optimize_mirroring``) and makes the stage's checks and reports. Two runs of the stage from
+one placed database give the same cells, places and nets, but the repairs create their buffers in an
+order that varies from run to run, and the mirroring follows that order, so the runs can differ in the
+orientation of a cell (runs Q1 and M3).
 
 Before the tree is built, the ``clk`` pins of the eight tiles and the clock pins of the 128 bank gates
 are taken off the clock net, and each bank's ``rclk`` and ``wclk`` off its gate, so that the builder
