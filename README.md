@@ -46,12 +46,12 @@ Closed: one `make signoff` from a clean checkout ending in SIGNOFF PASS at every
 
 Open, each with a row of its own in signoff/pending where it is a target of the project's plan (no sign-off check fails):
 - The top's own logic is 45,396 own standard cells in M1's final database by `tools/cell_census.tcl` (27,965 of the synthesized netlist, 5,695 buffers kept by global placement, 4,009 cells of the clock tree and its leaf balance, 3,950 hold buffers, 2,380 repair buffers and clones, 893 port buffers, 348 clock gate clones, 155 in the tile and bank clock chains) against the 36,000 that the plan sets for the routed top's own logic (Specification, section Sizes); sign-off's size check counts the synthesized netlist, 33,806 cells, and passes. Five attempts: ordering the scan chains by clock leaf took 1,573 cells off the clock stage and is in the flow (K1; P14 44,891 own standard cells, E5 44,906 and signed off in S11, M1 45,396); keeping no buffers from global placement (+4,316 cells, K2), leading the input port registers' leaves (+186 hold buffers, K3) and delay cells in the leaf balance (-769 cells, but registers spread over 160 ps, K4) did not serve; reading the SDC again once the wires are estimated at global route (K5) took 533 hold buffers off that stage's input port paths and is in the flow at the head of main, not yet built into a top. K5 also measured the hold buffers' own budget on M1's extraction at FF: with 10 ps kept, their paths' slack would pay for at most 872 of its 3,924 HB cells, so even a top without any hold buffer would hold about 41,400 own cells. What limits the count: after global placement the synthesized netlist alone is about 28,000 cells and its buffers about 5,700, the port buffers 893, the tree without its balance chains about 1,500, so 36,000 would need a smaller synthesized netlist or a tree that needs no balance chains. The block is about 356,000 cells against the customer's estimate of about 186,000 (tile 38,810 against 21,000, within its 42,000 ceiling). The gated top's census at global route in N2 reads 46,905 own cells (3,296 hold buffers, 5,866 clock tree and leaf balance cells, and the 128 bank gates, 128 bank chain buffers and 128 bank pin buffers counted apart).
-- The gated top is not signed off. Its power and drop goals are not yet measured, and the decision against the output banks' staging register rests on estimates (runs/index.rst, Output bank staging register). Release 1.1 is its clean run M3: a clone at the head on an empty build folder, whose stages make builds at the pinned thread counts and which is resumed by make where it outlasts a session, then `make signoff SIGNOFF_FLAGS=--record`, `signoff run --release` on both recovered levels and `make handoff`. M3_PROGRESS
+- The gated top is not signed off. Its power and drop goals are not yet measured, and the decision against the output banks' staging register rests on estimates (runs/index.rst, Output bank staging register). Release 1.1 is its clean run M3: a clone at the head on an empty build folder, whose stages make builds at the pinned thread counts and which is resumed by make where it outlasts a session, then `make signoff SIGNOFF_FLAGS=--record`, `signoff run --release` on both recovered levels and `make handoff`. M3 has rebuilt the tile (views byte-identical to M1's) and the top up to global route, where setup reads -71.3 ps at the enables of the feeder write rotator's clock gate clones, from the feeder's reset register at the south edge into gates clocked 224 ps ahead of the flops; M1 held +2.4 ps on those enables at that stage. Detailed routing was stopped, and the run resumes from global route once that path is closed (trial K6, runs/index.rst).
 - Sign-off reads its DRC deck on the windows that it draws: 36 of the tile's 100 and 292 of the die's 1,457 (S12 to S15, as in S6, S9, R2 and R4). In the tile, 64 of its 11,189 RTL compare points (pre-sum registers) rest on 20,000 random cycles rather than a proof.
 - Three mutants of the tile survive sign-off's mutation check. Each changes only the enable of a clock gate and no port, and the bench may not reach inside the design. The engine clock gate check (`make gate-check`, in CI), a checker bound into every tile, failed on each of them applied as a patch to a copy of the RTL (the second in three runs of an earlier build of the check), and its self-test applies the first.
 - The scan shift simulation uses copies of the kit's cell models that drive flop outputs in the nonblocking region, and Verilator simulates two states (doc/own_sims.rst).
 - In flat timing the port delays count from the mean clock arrival of every register in the session, tile registers included, so its port paths are not directly comparable with the top's own sign-off (doc/own_checks.rst).
-- No top has been fully built with the flow at the head of main. N2 (gated banks, before the reset tree fix) reached global route with setup at -122.6 ps at the register block's gate enables, the miss that the reset tree fix (design review, row L3) addresses; N3 after the fix N3_PROGRESS. The gated top's clock stage grew the tree and its leaf balance to 5,866 cells against M1's 4,009, because on the new placement the raw tree spread 201.4 ps at SS against 167.1 ps, with the late 2% of the leaves behind clock gate clones and in the south-east corner.
+- No top has been fully built with the flow at the head of main. N2 (gated banks, before the reset tree fix) reached global route with setup at -122.6 ps at the register block's gate enables, the miss that the reset tree fix (design review, row L3) addresses; N3 after the fix was built through placement, and its placement was then rebuilt byte for byte in M3. The gated top's clock stage grew the tree and its leaf balance to 5,866 cells against M1's 4,009, because on the new placement the raw tree spread 201.4 ps at SS against 167.1 ps, with the late 2% of the leaves behind clock gate clones and in the south-east corner.
 - `at_mean_arrival` chooses the ports' reference register from the timing at the moment the SDC is read. The top's global route stage, ECO and Vt stage read the SDC before any wire was estimated or read, so in M1 they timed port paths against a register chosen on timing without wires: its Vt stage read -2.7 ps of hold at FF (and -5.5 ps on the scan enable's paths with the scan inputs released) where the same database with the SDC read after the SPEF reads +5.2 ps, and its global route stage added hold buffers at the ports that extraction does not need (run K5). The flow at the head of main reads the SDC again once the wires are there in those three stages, and its global route stage has run in M2 and N2; no top has been routed with it yet. The tile's global route stage and ECO read their SDC in the same order and are left as they are, since the tile is signed off and a change there rebuilds every level. (The earlier reading, that the flow's two-corner sessions refer the ports to another register than sign-off's one-corner sessions, was refuted in K5: on M1's final database the two read the port paths within 0.5 ps.)
 - The bank gate check reads the RTL alone, and its self-test tries only an extra edge. The bench never raises `scan_en`, so the gates' shift branch runs only in the collision cases. The wrappers' collision checks run in RTL simulations only, since the netlists hold no wrappers. The macro models' old checks also ran in the gate-level runs, but behind gated pins they would never arm (design review, row B1).
 - The top's stages were not exactly repeatable. The clean run M1's clock stage, on the same placed database as P14's and at the same 12 threads, mirrored 15,387 cells against P14's 15,384, and the global route stages that followed diverged (P14: setup +30.4 ps and hold +9.7 ps at the end of the stage; M1: +2.4 ps and -0.6 ps). Trial Q1 ran the gated top's clock stage twice from one placed database with a digest after each step: cells, places and nets agreed up to the mirroring, which differed in one cell. Mirroring in a session of its own (commit 91c447c) did not pin it: M3's clock stage, from a placed database byte-identical to Q1's, created the same hold buffers in another order and mirrored one cell differently again. In Q2 two runs of the stage with lists of the objects in id order agreed at every step, and their order differs from Q1's and M3's: the order follows the session's memory history, and no setting of the flow was found that pins it (the stage was not tried on one thread). The tile (rebuilt at 4 threads into views byte-identical to M1's) and the top's stages up to placement repeated exactly.
