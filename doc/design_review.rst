@@ -157,7 +157,7 @@ The output banks were moved from the plan's mapping, bank (e + q div 5) mod 32 f
 Changes after layout
 --------------------
 
-Setup misses in the routed top led to two changes of the register block and one of the reset tree.
+Setup misses in the routed top led to two changes of the register block and two of the reset tree.
 
 .. list-table::
    :header-rows: 1
@@ -183,6 +183,11 @@ Setup misses in the routed top led to two changes of the register block and one 
      - serious
      - The reset tree writes one register per destination and synthesis keeps the ten apart, so that each can be placed near its own destination. The reset timing of Interface is unchanged.
      - ``test=reset`` and every bench run, equivalence, and the top's timing in the next build (run N3 and the release run).
+   * - L4
+     - In run M3 of the gated top, setup at SS missed by 71.3 ps after global route at the enables of the feeder write rotator's clock gates. The path started at ``port_rst_n_reg``, which resets the feeder and stands at the reset port on the south edge, and crossed the die to gates in the north band whose clocks arrive about 224 ps before the flops'.
+     - serious
+     - The feeder takes a port register of its own, ``feeder_rst_n``, loaded from ``rst_n`` at the same edge as ``port_rst_n`` and kept apart by synthesis, so that it can stand near the feeder. The feeder's reset timing, and with it the reset timing of Interface, is unchanged.
+     - ``test=reset`` and every bench run, equivalence, and the top's timing (trial K7).
 
 Bank clock gating
 -----------------

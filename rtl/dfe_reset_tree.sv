@@ -4,14 +4,22 @@ module dfe_reset_tree
   input  logic clk,
   input  logic rst_n,
   output logic port_rst_n,
+  output logic feeder_rst_n,
   output logic [TILES-1:0] tile_rst_n,
   output logic collector_rst_n,
   output logic reg_rst_n
 );
 
-  // port register, which also resets the feeder and the output port registers
+  // port register, which also resets the output port registers
   always_ff @(posedge clk) begin
     port_rst_n <= rst_n;
+  end
+
+  // The feeder has a port register of its own, with the same timing, so that it can stand near the feeder. From
+  // the port register at the south edge the reset reached the enables of the feeder's clock gates 71.3 ps late
+  // after global route (run M3).
+  always_ff @(posedge clk) begin
+    feeder_rst_n <= rst_n;
   end
 
   // Second stage, one register per destination. Synthesis would merge these equal registers into one flop, which

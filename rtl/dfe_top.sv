@@ -20,6 +20,7 @@ module dfe_top
 
   // reset tree
   logic port_rst_n;
+  logic feeder_rst_n;
   logic [TILES-1:0] tile_rst_n;
   logic collector_rst_n;
   logic reg_rst_n;
@@ -28,6 +29,7 @@ module dfe_top
     .clk(clk),
     .rst_n(rst_n),
     .port_rst_n(port_rst_n),
+    .feeder_rst_n(feeder_rst_n),
     .tile_rst_n(tile_rst_n),
     .collector_rst_n(collector_rst_n),
     .reg_rst_n(reg_rst_n)
@@ -40,7 +42,7 @@ module dfe_top
 
   dfe_feeder u_feeder (
     .clk(clk),
-    .rst_n(port_rst_n),
+    .rst_n(feeder_rst_n),
     .scan_en(scan_en),
     .in_valid(in_valid),
     .in_data(in_data),

@@ -21,7 +21,8 @@ foreach file [lsort [glob rtl/*.sv]] {
   }
 }
 set synth_keep_modules {}
-set synth_keep_registers {dfe_reset_tree/tile_rst_n dfe_reset_tree/collector_rst_n dfe_reset_tree/reg_rst_n}
+set synth_keep_registers {dfe_reset_tree/port_rst_n dfe_reset_tree/feeder_rst_n dfe_reset_tree/tile_rst_n
+  dfe_reset_tree/collector_rst_n dfe_reset_tree/reg_rst_n}
 set synth_delay_target_ps 500
 set bank_views [lmap bank {fakeregfile_64x64 fakeregfile_32x46} {file join $liberty_dir $bank.lib}]
 set synth_blackbox_views [concat $tile_liberty(SS) $bank_views]
