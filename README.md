@@ -2,7 +2,7 @@
 
 Tutuila-DFE is a four-lane crosstalk-cancelling PAM4 decision-feedback equalizer for the receive DSP of a 400G-FR8 optical module, in ASAP7 at 1.0625 GHz (941 ps). It takes 25 six-bit samples of each lane in every clock and returns 25 Gray-coded decisions of each lane. The stream is cut into blocks of 16 warm-up and 64 decided symbols, which 32 block engines decide at one symbol per clock. The engines sit four to a tile in eight copies of the hardened tile `dfe_tile`, and the top `dfe_top` reorders samples and decisions through 64 two-port SRAM banks.
 
-The RTL is frozen (see the specification, section RTL freeze), with two later changes of the top's register block and one of its reset tree for timing (design review, rows L1 to L3), and the gating of every bank clock pin by its own access, with S14's power and drop reports as the reason (Architecture, section Bank clocks; design review, rows D1 and B1 to B4). The tile outline is 90.288 x 90.18 um and the die outline 461.7 x 307.8 um with a north-east notch of 138.51 x 107.73 um.
+The RTL is frozen (see the specification, section RTL freeze), with two later changes of the top's register block and two of its reset tree for timing (design review, rows L1 to L4), and the gating of every bank clock pin by its own access, with S14's power and drop reports as the reason (Architecture, section Bank clocks; design review, rows D1 and B1 to B4). The tile outline is 90.288 x 90.18 um and the die outline 461.7 x 307.8 um with a north-east notch of 138.51 x 107.73 um.
 
 ![dfe_top routed, run M1](runs/dfe_top_routed_m1.png)
 
@@ -10,7 +10,7 @@ The picture shows the routed top of run M1, the clean run of `make signoff`: the
 
 ## Targets and results
 
-This README's figures and its lists of what is closed and open stand as of the commit that last changed this file. Its figures come from run M1, one `make signoff SIGNOFF_FLAGS=--record` at commit 1702ab9 in a clone on an empty build folder of its own (sign-off runs S12 to S15, all SIGNOFF PASS, and every own check passed). M1 built each stage by make at the pinned thread counts (tile 4, top 12) over several sessions, each stage again where the content of its inputs changed, so the last call found every stage current at 1702ab9 and rebuilt nothing; its tile equals run T8 and its tile's Vt recovery V1. M1's top clocks its banks in every cycle. The head of main gates each bank clock pin by its own access (commits 5d50da5 and c0a430f), keeps the reset tree's ten second-stage registers apart in synthesis (a027726), checks every SPEF that the flow writes (78c16ac), and reads the SDC again in the top's global route stage, ECO and Vt stage once the wires are estimated or read (02adff8, run K5). Its top is not signed off yet: trial N2 built the gated top through global route before the reset tree fix, trial N3 builds it after the fix, and the clean run M3 of release 1.1 is under way (see the open list). The rows marked gated give those trials' figures and estimates. Release 1.0 (tag `release-1.0`, commit 0234c80: the top of runs E4 and V4 with the tile of T8 and V1, signed off in S6, S7, S9 and R2, with the release bars passed in R1 and R4 and the hand-off views of run H2) stays the released state; M1 has not been through `signoff run --release` or `make handoff`. Run E5 is signed off in S11. Earlier runs are described in runs/index.rst. The release note is doc/release.rst.
+This README's figures and its lists of what is closed and open stand as of the commit that last changed this file. Its figures come from run M1, one `make signoff SIGNOFF_FLAGS=--record` at commit 1702ab9 in a clone on an empty build folder of its own (sign-off runs S12 to S15, all SIGNOFF PASS, and every own check passed). M1 built each stage by make at the pinned thread counts (tile 4, top 12) over several sessions, each stage again where the content of its inputs changed, so the last call found every stage current at 1702ab9 and rebuilt nothing; its tile equals run T8 and its tile's Vt recovery V1. M1's top clocks its banks in every cycle. The head of main gates each bank clock pin by its own access (commits 5d50da5 and c0a430f), keeps the reset tree's ten second-stage registers apart in synthesis (a027726) and gives the feeder a port register of its own (d36cdf0), checks every SPEF that the flow writes (78c16ac), and reads the SDC again in the top's global route stage, ECO and Vt stage once the wires are estimated or read (02adff8, run K5). Its top is not signed off yet: trial N2 built the gated top through global route before the reset tree fix, trial N3 builds it after the fix, and the clean run M3 of release 1.1 is under way (see the open list). The rows marked gated give those trials' figures and estimates. Release 1.0 (tag `release-1.0`, commit 0234c80: the top of runs E4 and V4 with the tile of T8 and V1, signed off in S6, S7, S9 and R2, with the release bars passed in R1 and R4 and the hand-off views of run H2) stays the released state; M1 has not been through `signoff run --release` or `make handoff`. Run E5 is signed off in S11. Earlier runs are described in runs/index.rst. The release note is doc/release.rst.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -46,7 +46,7 @@ Closed: one `make signoff` from a clean checkout ending in SIGNOFF PASS at every
 
 Open, each with a row of its own in signoff/pending where it is a target of the project's plan (no sign-off check fails):
 - The top's own logic is 45,396 own standard cells in M1's final database by `tools/cell_census.tcl` (27,965 of the synthesized netlist, 5,695 buffers kept by global placement, 4,009 cells of the clock tree and its leaf balance, 3,950 hold buffers, 2,380 repair buffers and clones, 893 port buffers, 348 clock gate clones, 155 in the tile and bank clock chains) against the 36,000 that the plan sets for the routed top's own logic (Specification, section Sizes); sign-off's size check counts the synthesized netlist, 33,806 cells, and passes. Five attempts: ordering the scan chains by clock leaf took 1,573 cells off the clock stage and is in the flow (K1; P14 44,891 own standard cells, E5 44,906 and signed off in S11, M1 45,396); keeping no buffers from global placement (+4,316 cells, K2), leading the input port registers' leaves (+186 hold buffers, K3) and delay cells in the leaf balance (-769 cells, but registers spread over 160 ps, K4) did not serve; reading the SDC again once the wires are estimated at global route (K5) took 533 hold buffers off that stage's input port paths and is in the flow at the head of main, not yet built into a top. K5 also measured the hold buffers' own budget on M1's extraction at FF: with 10 ps kept, their paths' slack would pay for at most 872 of its 3,924 HB cells, so even a top without any hold buffer would hold about 41,400 own cells. What limits the count: after global placement the synthesized netlist alone is about 28,000 cells and its buffers about 5,700, the port buffers 893, the tree without its balance chains about 1,500, so 36,000 would need a smaller synthesized netlist or a tree that needs no balance chains. The block is about 356,000 cells against the customer's estimate of about 186,000 (tile 38,810 against 21,000, within its 42,000 ceiling). The gated top's census at global route in N2 reads 46,905 own cells (3,296 hold buffers, 5,866 clock tree and leaf balance cells, and the 128 bank gates, 128 bank chain buffers and 128 bank pin buffers counted apart).
-- The gated top is not signed off. Its power and drop goals are not yet measured, and the decision against the output banks' staging register rests on estimates (runs/index.rst, Output bank staging register). Release 1.1 is its clean run M3: a clone at the head on an empty build folder, whose stages make builds at the pinned thread counts and which is resumed by make where it outlasts a session, then `make signoff SIGNOFF_FLAGS=--record`, `signoff run --release` on both recovered levels and `make handoff`. M3 has rebuilt the tile (views byte-identical to M1's) and the top up to global route, where setup reads -71.3 ps at the enables of the feeder write rotator's clock gate clones, from the feeder's reset register at the south edge into gates clocked 224 ps ahead of the flops; M1 held +2.4 ps on those enables at that stage. Detailed routing was stopped, and the run resumes from global route once that path is closed (trial K6, runs/index.rst).
+- The gated top is not signed off. Its power and drop goals are not yet measured, and the decision against the output banks' staging register rests on estimates (runs/index.rst, Output bank staging register). Release 1.1 is its clean run M3: a clone at the head on an empty build folder, whose stages make builds at the pinned thread counts and which is resumed by make where it outlasts a session, then `make signoff SIGNOFF_FLAGS=--record`, `signoff run --release` on both recovered levels and `make handoff`. M3 has rebuilt the tile (views byte-identical to M1's) and the top up to global route, where setup reads -71.3 ps at the enables of the feeder write rotator's clock gate clones, from the feeder's reset register at the south edge into gates clocked 224 ps ahead of the flops; M1 held +2.4 ps on those enables at that stage. Detailed routing was stopped, the feeder was given a port register of its own (design review, row L4), and M3 was resumed from the top's synthesis at that commit.
 - Sign-off reads its DRC deck on the windows that it draws: 36 of the tile's 100 and 292 of the die's 1,457 (S12 to S15, as in S6, S9, R2 and R4). In the tile, 64 of its 11,189 RTL compare points (pre-sum registers) rest on 20,000 random cycles rather than a proof.
 - Three mutants of the tile survive sign-off's mutation check. Each changes only the enable of a clock gate and no port, and the bench may not reach inside the design. The engine clock gate check (`make gate-check`, in CI), a checker bound into every tile, failed on each of them applied as a patch to a copy of the RTL (the second in three runs of an earlier build of the check), and its self-test applies the first.
 - The scan shift simulation uses copies of the kit's cell models that drive flop outputs in the nonblocking region, and Verilator simulates two states (doc/own_sims.rst).
