@@ -187,7 +187,7 @@ Setup misses in the routed top led to two changes of the register block and two 
      - In run M3 of the gated top, setup at SS missed by 71.3 ps after global route at the enables of the feeder write rotator's clock gates. The path started at ``port_rst_n_reg``, which resets the feeder and stands at the reset port on the south edge, and crossed the die to gates in the north band whose clocks arrive about 224 ps before the flops'.
      - serious
      - The feeder takes a port register of its own, ``feeder_rst_n``, loaded from ``rst_n`` at the same edge as ``port_rst_n`` and kept apart by synthesis, so that it can stand near the feeder. The feeder's reset timing, and with it the reset timing of Interface, is unchanged.
-     - ``test=reset`` and every bench run (CI on commit 63a0a8a), equivalence, and the top's timing: in run M3 the feeder's gate enables left the worst paths at the clock stage, while the placer put ``feeder_rst_n_reg`` beside the port register and the register block's enables became the worst (-100.7 ps), so the structure stays open.
+     - ``test=reset`` and every bench run (CI on commit 63a0a8a), equivalence, and the top's timing: in run M3 the feeder's gate enables left the worst paths at the clock stage, while the placer put ``feeder_rst_n_reg`` beside the port register and the register block's enables became the worst (-100.7 ps) at the clock stage, which the global route stage's repair closed (+28.7 ps).
 
 Bank clock gating
 -----------------
