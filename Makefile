@@ -17,11 +17,11 @@ rtl_files = $(shell echo 'source flow/lib/platform.tcl; source flow/$(1)/setup.t
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE help synth floorplan global_place place clock global_route route eco eco_vt final views picture routed-picture check-floorplan \
-	check-floorplan-selftest ci-flow ci-views ci clean-block
+	check-floorplan-selftest ci-flow ci-floorplan-top ci-views ci clean-block
 
 help:
 	@echo "make synth|floorplan|global_place|place|clock|global_route|route|final|views|picture BLOCK=dfe_tile|dfe_top [THREADS=4]"
-	@echo "make check-floorplan BLOCK=... [STAGE=place], make check-floorplan-selftest, make ci-flow"
+	@echo "make check-floorplan|check-floorplan-selftest BLOCK=... [STAGE=place], make ci-flow|ci-floorplan-top"
 
 # A stage is redone when the content of its inputs changes, not their dates. Each stage keeps
 # a hash file of its inputs, which is rewritten only when the hash differs.
@@ -182,16 +182,23 @@ check-floorplan: build/$(BLOCK)/$(STAGE).odb
 	$(call run_tool,$(BLOCK),check_floorplan,env STAGE=$(STAGE) $(openroad_command) tools/check_floorplan.tcl)
 	@tail -n 12 build/$(BLOCK)/logs/check_floorplan.log
 
-# the check must fail on a copy of the tile with one pin moved to the wrong edge
-check-floorplan-selftest: build/dfe_tile/global_place.odb
-	$(call run_tool,dfe_tile,check_floorplan_selftest,$(openroad_command) tools/check_floorplan_selftest.tcl)
-	@tail -n 4 build/dfe_tile/logs/check_floorplan_selftest.log
+# the check must pass the database and fail on copies with a pin or a macro out of its target
+check-floorplan-selftest: build/$(BLOCK)/$(STAGE).odb
+	$(call run_tool,$(BLOCK),check_floorplan_selftest,env STAGE=$(STAGE) $(openroad_command) tools/check_floorplan_selftest.tcl)
+	@grep '^selftest:' build/$(BLOCK)/logs/check_floorplan_selftest.log
 
 # CI: the tile through global placement, with the flow's own checks and the floorplan check
 ci-flow:
 	$(MAKE) global_place BLOCK=dfe_tile
 	$(MAKE) check-floorplan BLOCK=dfe_tile STAGE=global_place
-	$(MAKE) check-floorplan-selftest
+	$(MAKE) check-floorplan-selftest BLOCK=dfe_tile STAGE=global_place
+
+# CI: the top's floorplan on the tile's placed views, with the floorplan check, which judges pins, macros, keep-outs
+# and layers there, and its self-test
+ci-floorplan-top:
+	$(MAKE) floorplan BLOCK=dfe_top TILE_VIEW_STAGE=place
+	$(MAKE) check-floorplan BLOCK=dfe_top STAGE=floorplan
+	$(MAKE) check-floorplan-selftest BLOCK=dfe_top STAGE=floorplan
 
 clean-block:
 	rm -rf build/$(BLOCK)

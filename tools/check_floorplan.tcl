@@ -1,12 +1,14 @@
-# the database is build/BLOCK/STAGE.odb unless CHECK_DB names another
+# the database is build/BLOCK/STAGE.odb unless CHECK_DB names another, which is then of stage STAGE
 
 source flow/lib/platform.tcl
 set block_name $::env(BLOCK)
 source flow/$block_name/setup.tcl
+source tools/floorplan_targets.tcl
+set stage $::env(STAGE)
 if {[info exists ::env(CHECK_DB)]} {
   set database $::env(CHECK_DB)
 } else {
-  set database build/$block_name/$::env(STAGE).odb
+  set database build/$block_name/$stage.odb
 }
 
 read_db $database
@@ -36,6 +38,31 @@ proc box_list {box} {
   return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
+proc plain {name} {
+  return [string map {\\ {}} $name]
+}
+
+proc level {layer} {
+  global tech
+  return [[$tech findLayer $layer] getRoutingLevel]
+}
+
+# settings against the targets
+set settings [list \
+  signal_min_layer $signal_min_layer [expr {[level $signal_min_layer] >= [level [lindex $target_layers 0]]}] \
+  max_layer $max_layer [expr {[level $max_layer] == [level [lindex $target_layers 1]]}] \
+  supply_pin_layer $supply_pin_layer [expr {$supply_pin_layer eq $target_supply_pin_layer}] \
+  scan_chains $scan_chains [expr {$scan_chains == $target_scan_chains}]]
+if {[info exists max_utilization]} {
+  lappend settings target_utilization $target_utilization [expr {$target_utilization <= $max_utilization}]
+}
+foreach {name value held} $settings {
+  if {!$held} {
+    failure "setting $name $value is outside the targets"
+  }
+}
+puts "settings checked: [expr {[llength $settings] / 3}] (routing layers [join $target_layers -], supply pins $target_supply_pin_layer, $target_scan_chains chains)"
+
 # utilization of the rows, macros and their halos left out
 set macros {}
 set keepouts {}
@@ -44,12 +71,9 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     lappend macros $inst
-    set box [box_list [$inst getBBox]]
-    set halo [$inst getHalo]
-    if {$halo ne "NULL"} {
-      set box [list [expr {[lindex $box 0] - [$halo xMin]}] [expr {[lindex $box 1] - [$halo yMin]}] \
-        [expr {[lindex $box 2] + [$halo xMax]}] [expr {[lindex $box 3] + [$halo yMax]}]]
-    }
+    set halo [expr {round($target_macro_halo * $dbu)}]
+    lassign [box_list [$inst getBBox]] x0 y0 x1 y1
+    set box [list [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]]
     lappend keepouts [list "macro [$inst getName]" $box]
   } elseif {[$master isCore]} {
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
@@ -65,12 +89,32 @@ foreach row [$block getRows] {
   set row_area [expr {$row_area + double([[$row getBBox] dx]) * [[$row getBBox] dy]}]
 }
 set utilization [expr {$cell_area / $row_area}]
-puts [format "utilization %.1f%% of the rows (target %.0f%%, at most %.0f%%)" [expr {100 * $utilization}] \
-  [expr {100 * $target_utilization}] [expr {100 * $max_utilization}]]
-if {$utilization > $max_utilization || $utilization < 0.95 * $target_utilization} {
-  failure [format "utilization %.1f%% is outside %.0f%% to %.0f%%" [expr {100 * $utilization}] \
-    [expr {95 * $target_utilization}] [expr {100 * $max_utilization}]]
+if {[info exists max_utilization]} {
+  puts [format "utilization %.1f%% of the rows (target %.0f%%, at most %.0f%%)" [expr {100 * $utilization}] \
+    [expr {100 * $target_utilization}] [expr {100 * $max_utilization}]]
+  if {$utilization > $max_utilization || $utilization < 0.95 * $target_utilization} {
+    failure [format "utilization %.1f%% is outside %.0f%% to %.0f%%" [expr {100 * $utilization}] \
+      [expr {95 * $target_utilization}] [expr {100 * $max_utilization}]]
+  }
+} else {
+  puts [format "utilization %.1f%% of the rows, not judged: the targets set none for %s" [expr {100 * $utilization}] $block_name]
 }
+
+# no row in the keep-out of a macro
+set rows_in_keepouts 0
+foreach row [$block getRows] {
+  set row_box [box_list [$row getBBox]]
+  foreach keepout $keepouts {
+    lassign $keepout label box
+    if {[string match "macro *" $label] && [overlaps $row_box $box]} {
+      incr rows_in_keepouts
+      if {$rows_in_keepouts <= 5} {
+        failure "row [$row getName] reaches into the keep-out of $label"
+      }
+    }
+  }
+}
+puts "rows in macro keep-outs: $rows_in_keepouts"
 
 # no cell in a keep-out or on a macro, with the cells sorted by x to keep the scan short
 set cells {}
@@ -95,7 +139,7 @@ foreach keepout $keepouts {
     }
   }
 }
-puts "cells in keep-outs: $intruders ([llength $keepouts] keep-outs)"
+puts [format "cells in keep-outs: %d (%d keep-outs, macro halo %.2f um)" $intruders [llength $keepouts] $target_macro_halo]
 if {$intruders > 5} {
   failure "$intruders cells lie in keep-outs"
 }
@@ -127,17 +171,17 @@ foreach bterm [$block getBTerms] {
   }
   set name [$bterm getName]
   set rule ""
-  foreach candidate $pin_sides {
+  foreach candidate $target_pins {
     if {[string match [lindex $candidate 0] $name]} {
       set rule $candidate
       break
     }
   }
   if {$rule eq ""} {
-    failure "pin $name has no side in the settings"
+    failure "pin $name has no edge in the targets"
     continue
   }
-  lassign $rule pattern side first last
+  lassign $rule pattern side first last pin_layer
   set pins [$bterm getBPins]
   if {![llength $pins]} {
     failure "pin $name is not placed"
@@ -166,9 +210,8 @@ foreach bterm [$block getBTerms] {
       if {$fraction < $first || $fraction > $last} {
         failure [format "pin %s lies at %.2f of the %s edge, outside %.2f to %.2f" $name $fraction $side $first $last]
       }
-      set layer [[$pin_box getTechLayer] getRoutingLevel]
-      if {$layer > [[$tech findLayer $max_layer] getRoutingLevel]} {
-        failure "pin $name is on [[$pin_box getTechLayer] getName], above $max_layer"
+      if {[[$pin_box getTechLayer] getName] ne $pin_layer} {
+        failure "pin $name is on [[$pin_box getTechLayer] getName], not on $pin_layer"
       }
     }
   }
@@ -178,18 +221,18 @@ puts "signal pins checked: $pin_count"
 
 # macro orientation, by rules of {pattern orientations}
 foreach inst $macros {
-  set name [$inst getName]
-  set allowed ""
-  foreach rule $macro_orientations {
-    if {[string match [lindex $rule 0] $name]} {
-      set allowed [lindex $rule 1]
+  set name [plain [$inst getName]]
+  set wanted ""
+  foreach rule $target_macros {
+    if {[regexp [lindex $rule 0] $name]} {
+      set wanted [lindex $rule 1]
       break
     }
   }
-  if {$allowed eq ""} {
-    failure "macro $name has no orientation in the settings"
-  } elseif {[$inst getOrient] ni $allowed} {
-    failure "macro $name is [$inst getOrient], not [join $allowed { or }]"
+  if {$wanted eq ""} {
+    failure "macro $name has no orientation in the targets"
+  } elseif {[$inst getOrient] ne $wanted} {
+    failure "macro $name is [$inst getOrient], not $wanted"
   }
 }
 puts "macros checked: [llength $macros]"
@@ -281,8 +324,13 @@ proc chain_length {chain} {
   return "broken after $length flops"
 }
 
+# the chains are stitched in global placement
+if {$stage in {floorplan}} {
+  puts "scan chains: not judged at stage $stage, because the chains are stitched in global placement"
+  set target_scan_chains 0
+}
 set chained 0
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
+for {set chain 0} {$chain < $target_scan_chains} {incr chain} {
   if {[$block findBTerm "scan_in\[$chain\]"] eq "NULL"} {
     failure "port scan_in\[$chain\] is missing"
     continue
@@ -295,29 +343,38 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     incr chained $length
   }
 }
-if {$chained != $scan_flops && ![llength $macros]} {
-  failure "the chains hold $chained of $scan_flops scan flops"
+if {$target_scan_chains} {
+  puts "the chains hold $chained of the level's $scan_flops scan flops"
+  if {$chained != $scan_flops} {
+    failure "the chains hold $chained of $scan_flops scan flops"
+  }
 }
 
 # routing layers
 set top_level [$block getMaxRoutingLayer]
-set expected [[$tech findLayer $max_layer] getRoutingLevel]
-puts "routing layers up to level $top_level, settings $max_layer (level $expected)"
+set expected [level [lindex $target_layers 1]]
+puts "routing layers up to level $top_level, target [lindex $target_layers 1] (level $expected)"
 if {$top_level != $expected} {
-  failure "the database routes up to level $top_level, not $max_layer"
+  failure "the database routes up to level $top_level, not [lindex $target_layers 1]"
 }
+set supply_pins 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ni {POWER GROUND}} {
     continue
   }
+  incr supply_pins
   foreach bpin [$bterm getBPins] {
     foreach pin_box [$bpin getBoxes] {
-      if {[[$pin_box getTechLayer] getName] ne $supply_pin_layer} {
-        failure "supply pin [$bterm getName] is on [[$pin_box getTechLayer] getName], not $supply_pin_layer"
+      if {[[$pin_box getTechLayer] getName] ne $target_supply_pin_layer} {
+        failure "supply pin [$bterm getName] is on [[$pin_box getTechLayer] getName], not $target_supply_pin_layer"
         break
       }
     }
   }
+}
+puts "supply pins checked: $supply_pins"
+if {$supply_pins < 2} {
+  failure "the database has $supply_pins supply pins"
 }
 
 if {$failures} {

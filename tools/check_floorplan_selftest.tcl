@@ -1,26 +1,91 @@
-# The floorplan check must fail on a copy of the placed tile with one pin moved to the west edge.
+# The floorplan check must pass the level's database of stage STAGE and fail on broken copies of it: at the tile
+# one pin moved to the west edge, at the top one input bank mirrored the wrong way and the decision pins moved to
+# the west edge.
 
-set source_db build/dfe_tile/global_place.odb
-set broken_db build/dfe_tile/selftest/pin_on_west_edge.odb
-file mkdir [file dirname $broken_db]
+set block_name $::env(BLOCK)
+set stage $::env(STAGE)
+set source_db build/$block_name/$stage.odb
+set copy_dir build/$block_name/selftest
+file mkdir $copy_dir
+set failures 0
+
+proc run_check {database} {
+  global block_name stage
+  set status [catch {
+    exec env BLOCK=$block_name STAGE=$stage CHECK_DB=$database openroad -no_init -no_splash -exit tools/check_floorplan.tcl
+  } output]
+  return [list $status $output]
+}
+
+proc expect_failure {label database pattern} {
+  global failures
+  lassign [run_check $database] status output
+  puts $output
+  if {!$status} {
+    puts "selftest: FAIL, the check passed $label"
+    incr failures
+  } elseif {![string match $pattern $output]} {
+    puts "selftest: FAIL, the check failed $label for another reason"
+    incr failures
+  } else {
+    puts "selftest: the check rejected $label"
+  }
+}
+
+proc write_copy {name} {
+  global copy_dir
+  set database $copy_dir/$name.odb
+  write_db $database
+  return $database
+}
+
+# the database itself
+lassign [run_check $source_db] status output
+puts $output
+if {$status} {
+  puts "selftest: FAIL, the check failed the unchanged database $source_db"
+  incr failures
+} else {
+  puts "selftest: the check passed the unchanged database"
+}
 
 read_db $source_db
 set block [ord::get_db_block]
 set die [$block getDieArea]
-set middle [expr {([$die yMin] + [$die yMax]) / 2.0 / [[ord::get_db_tech] getDbUnitsPerMicron]}]
-place_pin -pin_name {in_sample[0]} -layer M4 -location [list 0 $middle] -pin_size {0.384 0.024} -force_to_die_boundary
-write_db $broken_db
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-set status [catch {
-  exec env BLOCK=dfe_tile CHECK_DB=$broken_db openroad -no_init -no_splash -exit tools/check_floorplan.tcl
-} output]
-puts $output
-if {!$status} {
-  puts "selftest: FAIL, the check passed a pin on the west edge"
+if {$block_name eq "dfe_tile"} {
+  set middle [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
+  place_pin -pin_name {in_sample[0]} -layer M4 -location [list 0 $middle] -pin_size {0.384 0.024} -force_to_die_boundary
+  expect_failure "a pin on the west edge" [write_copy pin_on_west_edge] \
+    "*FAIL: pin in_sample\\\[0\\\] lies on the west edge, not on the north edge*"
+} else {
+  # input bank 0 stands in the west column of its pair, mirrored
+  set bank [$block findInst {u_feeder.bank\[0\].ram.macro}]
+  if {$bank eq "NULL"} {
+    puts "selftest: FAIL, input bank 0 (u_feeder.bank\[0\].ram.macro) is not in $source_db"
+    exit 1
+  }
+  set orientation [$bank getOrient]
+  $bank setOrient R0
+  expect_failure "input bank 0 placed R0" [write_copy bank_not_mirrored] \
+    "*FAIL: macro u_feeder.bank\\\[0\\\].ram.macro is R0, not MY*"
+  $bank setOrient $orientation
+
+  # the decision pins in the south half of the west edge
+  set names [lsort -dictionary [lmap port [get_ports {out_valid out_data*}] {get_full_name $port}]]
+  set step [expr {0.6 * [$die dy] / $dbu / [llength $names]}]
+  set position [expr {[$die dy] / $dbu * 0.02}]
+  foreach name $names {
+    place_pin -pin_name $name -layer M4 -location [list 0 $position] -pin_size {0.4 0.024} -force_to_die_boundary
+    set position [expr {$position + $step}]
+  }
+  expect_failure "the decision pins on the west edge" [write_copy decisions_on_west_edge] \
+    "*FAIL: pin out_valid lies on the west edge, not on the east edge*"
+}
+
+if {$failures} {
+  puts "selftest: FAIL, $failures cases"
   exit 1
 }
-if {![string match "*FAIL: pin in_sample\\\[0\\\] lies on the west edge, not on the north edge*" $output]} {
-  puts "selftest: FAIL, the check failed for another reason"
-  exit 1
-}
-puts "selftest: pass, the check rejected the pin on the west edge"
+puts "selftest: pass"

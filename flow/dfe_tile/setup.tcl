@@ -21,17 +21,12 @@ set sdc_shift constraints/dfe_tile.shift.sdc
 
 # floorplan
 set target_utilization 0.60
-set max_utilization 0.70
 set max_layer M5
 set signal_min_layer M2
 set pin_layer M5
 set strap_pitch 2.976
 set supply_pin_layer M5
 set scan_chains 2
-
-# every signal pin on the north edge, and no macros
-set pin_sides {{* north 0 1}}
-set macro_orientations {}
 
 # the level registers of the engine loop and their Gray copies, by the names that synthesis gives them
 set decision_register_pattern {^engine\[[0-9]+\]\.core/(lane\[[0-9]\]\.slice\.)?((upper_|lower_)?level|code)\[[0-9]+\]_reg$}

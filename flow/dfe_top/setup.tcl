@@ -38,21 +38,5 @@ set signal_min_layer M2
 set supply_pin_layer M9
 set scan_chains 16
 
-# pin sides, each a span of its edge counted from the south or west end, and macro orientations
-set pin_sides {
-  {in_* west 0.6 1}
-  {out_* east 0 0.65}
-  {rst_n south 0.75 1}
-  {reg_* south 0.75 1}
-  {clk south 0.45 0.55}
-  {scan_* south 0 0.8}
-}
-set macro_orientations {
-  {u_tile_[0-3] R0}
-  {u_tile_[4-7] MX}
-  {u_feeder.* {MY R0}}
-  {u_collector.* {MY R0}}
-}
-
 # placement
 set place_density 0.35
