@@ -177,7 +177,7 @@ A reset clears the coefficient sets to zero, so every threshold is zero until th
 Register port
 -------------
 
-The register port runs on ``clk`` with a 16-bit address and 32-bit data. Both ends are registered, so it uses a four-phase handshake. The requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, holds them until it sees ``reg_ack`` high, takes ``reg_rdata`` for a read, lowers ``reg_req`` and waits for ``reg_ack`` to fall before the next request. The full protocol and the register map are given in Interface, sections Register port and Register map. The two instances have separate register ports, and the chip's register bridge decodes between them.
+The register port runs on ``clk`` with a 16-bit address and 32-bit data. Both ends are registered, so it uses a four-phase handshake. The requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, holds them until it sees ``reg_ack`` high, takes ``reg_rdata`` for a read, lowers ``reg_req`` and waits for ``reg_ack`` to fall before the next request. The full protocol and the register map are given in Interface, sections Register port and Register map. The two instances have separate register ports, and the chip's register bridge decodes between them. The bridge sees each instance's ``rst_n`` and lowers ``reg_req`` to an instance in reset once it has seen ``reg_ack``, because a request still high at the first edge after the reset is executed again.
 
 The firmware uses the port in three ways.
 

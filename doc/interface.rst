@@ -156,11 +156,11 @@ Addresses count 32-bit registers. Coefficients and levels are written from the l
    * - 0x0001
      - R
      - 0
-     - status: bit 0 is 1 while a committed set has not yet been loaded by a frame, bits 31 to 16 count the frames started since reset (modulo 65,536)
+     - status: bit 0 is 1 while a committed set has not yet been loaded by a frame, bits 15 to 1 read 0, bits 31 to 16 count the frames started since reset (modulo 65,536)
    * - 0x0002
      - R/W
      - 0x00000001
-     - control: bit 0 enables the LMS counters
+     - control: bit 0 enables the LMS counters, bits 31 to 1 read 0 and ignore writes
    * - 0x0003
      - W
      -
@@ -201,9 +201,9 @@ Symbol 2048F + 64b + i (i = 0 to 63) of frame F is *counted at edge* a(F) + K\ :
 Reset
 -----
 
-``rst_n`` is synchronous and active low, and must be held low for at least the minimum reset length in Timing of sets and counters. A reset clears every control register of the block: the word and frame counters, the engines, the register port, the three coefficient sets, the LMS counters and the control register. The SRAM banks are not cleared, and nothing that was in them before reset reaches the outputs.
+``rst_n`` is synchronous and active low, and must be held low for at least the minimum reset length in Timing of sets and counters. A reset returns the control register to its reset value, so counting is enabled, and clears every other control register of the block: the word and frame counters, the engines, the register port, the three coefficient sets and the LMS counters. The SRAM banks are not cleared, and nothing that was in them before reset reaches the outputs.
 
-While ``rst_n`` is sampled low, ``in_valid`` words are dropped and ``reg_req`` is ignored. From the second edge that samples ``rst_n`` low until the end of the reset, ``out_valid`` and ``reg_ack`` are low. The first edge that samples ``rst_n`` high is the first edge of normal operation: a word accepted at that edge holds symbols 0 to 24, and a request accepted at that edge is executed. Words and frames that were in progress when the reset began are lost.
+While ``rst_n`` is sampled low, ``in_valid`` words are dropped and ``reg_req`` is ignored. At the first edge that samples ``rst_n`` low the outputs still change as in normal operation. From the second edge that samples ``rst_n`` low until the end of the reset, ``out_valid`` and ``reg_ack`` are low. The first edge that samples ``rst_n`` high is the first edge of normal operation: a word accepted at that edge holds symbols 0 to 24, and a request accepted at that edge is executed. A request still high at that edge is executed, also one whose ``reg_ack`` was seen before the reset, so a requester that has seen ``reg_ack`` must have ``reg_req`` low at that edge. Words and frames that were in progress when the reset began are lost.
 
 Timing of sets and counters
 ---------------------------

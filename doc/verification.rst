@@ -112,7 +112,7 @@ Known gaps
 - The bench holds ``scan_en`` and ``scan_in`` at 0 and does not check ``scan_out``. Shifting is simulated on the final netlists in Own simulations, in two states with copies of the kit's cell models that drive flop outputs in the nonblocking region.
 - Only ``TILE_ENGINES`` = 4 is simulated.
 - Resets are applied at the minimum length and longer. A shorter reset is outside the specification and is not tried.
-- Interface does not say what bits 31 to 1 of the control register read back, nor what ``reg_rdata`` carries while a write is acknowledged. The bench expects 0 in both cases.
+- Interface does not say what ``reg_rdata`` carries while a write is acknowledged. The bench expects 0.
 - The bank models' own checks for a write over a word that has not been read (finding R5) are part of the macro models, not of the testbench.
 - Three mutants of the tile survive the mutation check, which passes with them. Each changes only the enable of the engines' clock gate (``engine_enable`` stuck at 1, ``in_start | presum_active`` stuck at 1, and the reset value of ``output_active`` inverted, which opens the gate one clock longer). The registers behind the gate load only under their own conditions, so no port changes and no test at the ports can see them. They show only in power.
 
