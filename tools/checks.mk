@@ -123,7 +123,8 @@ signoff_levels := $(tile_signoff_levels) $(top_signoff_levels)
 after_builds = { ! grep -qs FAILED $(verdict_dir)/build-*.verdict || { echo "not run, because an earlier build failed"; false; }; } &&
 signoff_level = $(SIGNOFF) run signoff/$(1).toml --out build/signoff/$(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(verdict_dir)/signoff-$(1).out 2>&1; \
 	cat $(verdict_dir)/signoff-$(1).out; grep -q '^SIGNOFF PASS' $(verdict_dir)/signoff-$(1).out
-signoff_steps := build-tile build-views build-top build-vt-tile build-vt-top $(addprefix signoff-,$(signoff_levels)) \
+signoff_steps := build-tile build-views build-top build-vt-tile build-vt-top floorplan-dfe_tile floorplan-dfe_top \
+	selftest-floorplan-dfe_tile selftest-floorplan-dfe_top $(addprefix signoff-,$(signoff_levels)) \
 	$(flat_steps) $(level_steps) $(vt_steps) saturation \
 	selftest-flat selftest-level selftest-vt selftest-spef scan-sim-dfe_tile scan-sim-dfe_top fourstate gate-check bank-gate-check
 
@@ -135,6 +136,10 @@ signoff:
 	$(call own_step,build-top,$(after_builds) $(MAKE) --no-print-directory final BLOCK=dfe_top)
 	$(call own_step,build-vt-tile,$(after_builds) $(MAKE) --no-print-directory vt-tile)
 	$(call own_step,build-vt-top,$(after_builds) $(MAKE) --no-print-directory vt-top)
+	$(call own_step,floorplan-dfe_tile,$(after_builds) $(MAKE) --no-print-directory check-floorplan BLOCK=dfe_tile STAGE=place)
+	$(call own_step,floorplan-dfe_top,$(after_builds) $(MAKE) --no-print-directory check-floorplan BLOCK=dfe_top STAGE=place)
+	$(call own_step,selftest-floorplan-dfe_tile,$(after_builds) $(MAKE) --no-print-directory check-floorplan-selftest BLOCK=dfe_tile STAGE=place)
+	$(call own_step,selftest-floorplan-dfe_top,$(after_builds) $(MAKE) --no-print-directory check-floorplan-selftest BLOCK=dfe_top STAGE=place)
 	@$(foreach level,$(tile_signoff_levels),tools/own_step.sh signoff-$(level) $(verdict_dir) sh -c "$(call signoff_level,$(level))" &) \
 		tools/own_step.sh saturation $(verdict_dir) $(MAKE) --no-print-directory saturation SIM_THREADS=2 & wait
 	@$(foreach level,$(top_signoff_levels),tools/own_step.sh signoff-$(level) $(verdict_dir) sh -c "$(call signoff_level,$(level))" &) wait
