@@ -197,8 +197,8 @@ ci-flow:
 # and layers there, and its self-test
 ci-floorplan-top:
 	$(MAKE) floorplan BLOCK=dfe_top TILE_VIEW_STAGE=place
-	$(MAKE) check-floorplan BLOCK=dfe_top STAGE=floorplan
-	$(MAKE) check-floorplan-selftest BLOCK=dfe_top STAGE=floorplan
+	$(MAKE) check-floorplan BLOCK=dfe_top STAGE=floorplan TILE_VIEW_STAGE=place
+	$(MAKE) check-floorplan-selftest BLOCK=dfe_top STAGE=floorplan TILE_VIEW_STAGE=place
 
 clean-block:
 	rm -rf build/$(BLOCK)

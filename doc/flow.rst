@@ -286,23 +286,69 @@ derate                       0.95 early, 1.05 late, cells and nets
 Floorplan check
 ---------------
 
-``tools/check_floorplan.tcl`` reads a placed database and the settings of its block
-(``flow/BLOCK/setup.tcl``) in OpenROAD and fails unless all of these hold:
+``tools/check_floorplan.tcl`` reads a database of either level in OpenROAD, with the level's settings
+(``flow/BLOCK/setup.tcl``) and its floorplan and scan targets (``tools/floorplan_targets.tcl``), and
+fails unless all of these hold:
 
-- the utilization of the rows lies between 95% of ``target_utilization`` and ``max_utilization``,
-- no placed cell lies in a hard placement blockage or on a macro with its halo,
-- every signal pin lies on the die edge that ``pin_sides`` gives for it, within the fractions of
-  that edge that the rule gives, on ``max_layer`` or below,
-- every macro has an orientation that ``macro_orientations`` allows,
-- every flop is a scan flop, and each of the ``scan_chains`` chains runs from ``scan_in[i]`` to
-  ``scan_out[i]`` through buffers, scan flops and the chains of hardened blocks, holding all the
-  scan flops of the level between them,
-- the database routes up to ``max_layer``, and the supply pins lie on ``supply_pin_layer``.
+- the settings ``signal_min_layer``, ``max_layer``, ``supply_pin_layer`` and ``scan_chains`` lie within
+  the targets, and the tile's ``target_utilization`` is at most its limit,
+- the utilization of the rows lies between 95% of the target and the limit, where the targets set one
+  (the tile, 60% and 70%), and is printed where they set none (the top),
+- no row and no placed cell lies on a macro or within the target halo around it (0.54 at the top), and no
+  placed cell lies in a hard placement blockage,
+- every signal pin lies on the edge and layer that its target rule gives, within the fractions of that
+  edge that the rule gives,
+- every macro has the orientation that its target rule gives,
+- every flop is a scan flop, and each of the chains runs from ``scan_in[i]`` to ``scan_out[i]``
+  through buffers, scan flops and the chains of hardened blocks, holding all the scan flops of the
+  level between them (at the top its own flops, with the tiles' chains passed through),
+- the database routes up to the target's top layer, and the supply pins lie on the target layer.
 
-A ``pin_sides`` rule is ``{pattern side first last}``, and the first rule whose pattern matches a
-pin binds. The tile has the one rule ``{* north 0 1}``. ``make check-floorplan-selftest`` moves
-``in_sample[0]`` of the placed tile to the west edge in a copy under ``build/dfe_tile/selftest/``
-and passes only if the check then fails on that pin.
+A pin rule is ``{pattern edge first last layer}``, and the first rule whose pattern matches a pin
+binds. A macro rule is ``{regexp orientation}`` on the instance name. The chains are stitched in
+global placement, so on a floorplan database the check counts the scan flops but does not trace the
+chains, and says so.
+
+.. list-table:: Floorplan targets of the top
+   :header-rows: 1
+
+   * - Item
+     - Target
+   * - ``in_*``
+     - west edge, M4, 0.64 to 1 of its length
+   * - ``out_*``
+     - east edge, M4, 0 to 0.65
+   * - ``rst_n``, ``reg_*``
+     - south edge, M5, 0.81 to 1
+   * - ``clk``
+     - south edge, M5, 0.49 to 0.51
+   * - ``scan_en``
+     - south edge, M5, 0.50 to 0.52
+   * - ``scan_in``, ``scan_out``
+     - south edge, M5, 0 to 0.81
+   * - tiles 0 to 3, 4 to 7
+     - R0, MX
+   * - input banks 0 to 15, 16 to 31
+     - MY, R0
+   * - output banks 0 to 7 and 16 to 23, 8 to 15 and 24 to 31
+     - MY, R0
+   * - macro halo
+     - 0.54 um
+   * - routing layers, supply pins
+     - up to M7, M9
+   * - scan chains
+     - 16
+
+The spans follow from the floorplan (Floorplan, section Pins): the west pins start 2.16 above the
+tile array at 0.642 of the height, the east pins end 2.16 below the notch at 0.643, and the register
+port starts 2.16 east of the tile array at 0.817 of the width.
+
+``make check-floorplan-selftest BLOCK=... STAGE=...`` runs the check on the database, which must pass,
+and on copies under ``build/BLOCK/selftest/``, each of which must fail with the expected line: at
+the tile ``in_sample[0]`` moved to the west edge, and at the top input bank 0 placed R0 and the
+decision pins moved to the west edge. CI runs the check and the self-test on the tile's global
+placement and on the top's floorplan (``make ci-floorplan-top``, on the tile's views from placement),
+and ``make signoff`` on the placed tile and the placed top.
 
 Results
 -------

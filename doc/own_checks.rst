@@ -44,7 +44,7 @@ For each level and corner, OpenROAD reads the final database with its SPEF, the 
 - the clock latency at every register clock pin, minimum, mean and maximum, and the skew between the earliest and the latest,
 - at the top, the clock arrival at the clock pins of the banks and of the tiles, which are no registers of that level.
 
-It fails on an SDC warning, on a driver with loads but no parasitics, on a clock that reaches no register through a propagated tree, and on utilization above ``max_utilization`` where the level's setup file sets it (70% for the tile).
+It fails on an SDC warning, on a driver with loads but no parasitics, on a clock that reaches no register through a propagated tree, and on utilization above the limit where the level's floorplan targets set one (70% for the tile, none for the top).
 
 Vt mix
 ------

@@ -67,10 +67,13 @@ if {$block_name eq "dfe_tile"} {
     exit 1
   }
   set orientation [$bank getOrient]
+  set status [$bank getPlacementStatus]
+  $bank setPlacementStatus PLACED
   $bank setOrient R0
   expect_failure "input bank 0 placed R0" [write_copy bank_not_mirrored] \
     "*FAIL: macro u_feeder.bank\\\[0\\\].ram.macro is R0, not MY*"
   $bank setOrient $orientation
+  $bank setPlacementStatus $status
 
   # the decision pins in the south half of the west edge
   set names [lsort -dictionary [lmap port [get_ports {out_valid out_data*}] {get_full_name $port}]]

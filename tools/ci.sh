@@ -46,19 +46,24 @@ step signoff-tile-function signoff run signoff/dfe_tile.toml --only lock,design,
 # a read and a write of one bank word in one clock stop on the wrapper's assertion
 step collision-cases make collision-cases &
 
-# the tile through global placement with the floorplan check, then constraints and taps of every level
+# the tile through global placement with the floorplan check, then constraints and taps of every level, and the
+# top's floorplan with the floorplan check
 {
   step flow-tile make ci-flow THREADS="$threads" &&
     step early-tile signoff run signoff/dfe_tile.toml --early build/dfe_tile/global_place.odb --out build/signoff/ci_early_tile -j "$threads" &&
     step views-tile make ci-views THREADS="$threads" &&
     step synth-top make synth BLOCK=dfe_top TILE_VIEW_STAGE=place THREADS="$threads" &&
-    step early-top signoff run signoff/dfe_top.toml --early build/dfe_top/synth.v --out build/signoff/ci_early_top -j "$threads"
+    {
+      step early-top signoff run signoff/dfe_top.toml --early build/dfe_top/synth.v --out build/signoff/ci_early_top -j "$threads" &
+      step floorplan-top make ci-floorplan-top THREADS="$threads" &
+      wait
+    }
 } &
 wait
 
 passed=0
 failed=0
-for name in signoff-top-function signoff-tile-function fourstate fourstate-selftest gate-check gate-check-selftest bank-gate-check bank-gate-check-selftest collision-cases flow-tile early-tile views-tile synth-top early-top; do
+for name in signoff-top-function signoff-tile-function fourstate fourstate-selftest gate-check gate-check-selftest bank-gate-check bank-gate-check-selftest collision-cases flow-tile early-tile views-tile synth-top early-top floorplan-top; do
   echo "== $name"
   if [ -f "$logs/$name.log" ]; then
     cat "$logs/$name.log"

@@ -35,12 +35,12 @@ switch $block_name {
     # 2p and 2p + 1 in its west column and 2p + 16 and 2p + 17 in its east column; output pair q holds banks
     # 16q to 16q + 7 in its west column.
     set target_macros {
-      {^u_tile_[0-3]$ R0}
-      {^u_tile_[4-7]$ MX}
-      {^u_feeder\.bank\[([0-9]|1[0-5])\]\. MY}
-      {^u_feeder\.bank\[(1[6-9]|2[0-9]|3[01])\]\. R0}
-      {^u_collector\.bank\[([0-7]|1[6-9]|2[0-3])\]\. MY}
-      {^u_collector\.bank\[([89]|1[0-5]|2[4-9]|3[01])\]\. R0}
+      {{^u_tile_[0-3]$} R0}
+      {{^u_tile_[4-7]$} MX}
+      {{^u_feeder\.bank\[([0-9]|1[0-5])\]\.} MY}
+      {{^u_feeder\.bank\[(1[6-9]|2[0-9]|3[01])\]\.} R0}
+      {{^u_collector\.bank\[([0-7]|1[6-9]|2[0-3])\]\.} MY}
+      {{^u_collector\.bank\[([89]|1[0-5]|2[4-9]|3[01])\]\.} R0}
     }
   }
   default {

@@ -59,11 +59,11 @@ Open, each with a row of its own in signoff/pending where it is a target of the 
 
 ## Using the repository
 
-The test command is `make ci` (what `.ci/run` calls). It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the four-state simulations and their self-test, the engine clock gate check and the bank clock gate check with their self-tests, the bank collision cases, the tile through global placement with the floorplan check and its self-test, the tile's views from placement, the top's synthesis, and `signoff run --early` on both levels.
+The test command is `make ci` (what `.ci/run` calls). It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the four-state simulations and their self-test, the engine clock gate check and the bank clock gate check with their self-tests, the bank collision cases, the tile through global placement with the floorplan check and its self-test, the tile's views from placement, the top's synthesis, `signoff run --early` on both levels, and the top's floorplan on those views with the floorplan check and its self-test.
 
 `make signoff` builds every level from a clean checkout to GDS, recovers the Vt of the tile (`make vt-tile`) and of the top (`make vt-top`), runs `signoff run` on the closed and the recovered tile side by side (`signoff/dfe_tile.toml`, `signoff/dfe_tile_rvt.toml`) and then on the closed and the recovered top (`signoff/dfe_top.toml`, `signoff/dfe_top_rvt.toml`), each at `SIGNOFF_JOBS` jobs (6 unless given) and with `SIGNOFF_FLAGS` added (`--record` after a change that moves the figures), since a top's run reads its tile's run, with the testbench's long run (`make saturation`) beside the tile's runs, and then the project's own checks: flat timing across the hierarchy in OpenSTA, utilization, clock latency and skew of each level, the Vt mix of each partition, the scan shift simulation of every chain, the four-state simulation after reset and the engine clock gate check (doc/own_checks.rst, doc/own_sims.rst). It fails when any step fails, and only SIGNOFF PASS counts as a pass of the sign-off steps. The SDC sets no clock-path slew limit, so the clock-path slew script that the statement of work asks for where it does is not written, and signoff's own clock slew limit applies.
 
-Other targets: `make synth|floorplan|global_place|place|clock|global_route|route|eco|final BLOCK=dfe_tile|dfe_top` and `make eco_vt BLOCK=dfe_top` (the final stage of the top takes the database of `eco_vt`, see doc/flow_top.rst), where the tile runs at `TILE_THREADS` (4) and the top at `TOP_THREADS` (12, as runs P12 and P13; runs P10 and E1 were made at 8), the counts that the runs were made with, because the router's result depends on them; `make views BLOCK=dfe_tile`, `make vt-tile` and `make vt-top` (the Vt recovery of each level, into build/BLOCK/vt/), `make handoff` (the hand-off views of the recovered block, into build/handoff/, see doc/integration.rst), `make picture|routed-picture BLOCK=...`, `make check-floorplan BLOCK=... STAGE=...`, `make own-checks`, `make own-checks-selftest`, `make fourstate`, `make gate-check`, `make bank-gate-check`, `make collision-cases`, `make spef-check-selftest` (on the final tile), `make saturation`, `make scan-sim BLOCK=...`; `tools/bank_clocks.tcl` reports every bank clock pin of a top database in one corner. Results land under build/, which may be a link to a cache folder. See doc/flow.rst and doc/flow_top.rst.
+Other targets: `make synth|floorplan|global_place|place|clock|global_route|route|eco|final BLOCK=dfe_tile|dfe_top` and `make eco_vt BLOCK=dfe_top` (the final stage of the top takes the database of `eco_vt`, see doc/flow_top.rst), where the tile runs at `TILE_THREADS` (4) and the top at `TOP_THREADS` (12, as runs P12 and P13; runs P10 and E1 were made at 8), the counts that the runs were made with, because the router's result depends on them; `make views BLOCK=dfe_tile`, `make vt-tile` and `make vt-top` (the Vt recovery of each level, into build/BLOCK/vt/), `make handoff` (the hand-off views of the recovered block, into build/handoff/, see doc/integration.rst), `make picture|routed-picture BLOCK=...`, `make check-floorplan|check-floorplan-selftest BLOCK=... STAGE=...` (the floorplan targets of both levels are in tools/floorplan_targets.tcl), `make own-checks`, `make own-checks-selftest`, `make fourstate`, `make gate-check`, `make bank-gate-check`, `make collision-cases`, `make spef-check-selftest` (on the final tile), `make saturation`, `make scan-sim BLOCK=...`; `tools/bank_clocks.tcl` reports every bank clock pin of a top database in one corner. Results land under build/, which may be a link to a cache folder. See doc/flow.rst and doc/flow_top.rst.
 
 Tools needed: the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), Yosys with read_slang, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout with its Python module, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 
