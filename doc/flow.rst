@@ -301,7 +301,8 @@ fails unless all of these hold:
 - every macro has the orientation that its target rule gives,
 - every flop is a scan flop, and each of the chains runs from ``scan_in[i]`` to ``scan_out[i]``
   through buffers, scan flops and the chains of hardened blocks, holding all the scan flops of the
-  level between them (at the top its own flops, with the tiles' chains passed through),
+  level between them (at the top its own flops, with the tiles' chains passed through), and at the top
+  each chain passes through exactly one chain of one tile,
 - the database routes up to the target's top layer, and the supply pins lie on the target layer.
 
 A pin rule is ``{pattern edge first last layer}``, and the first rule whose pattern matches a pin
@@ -345,8 +346,9 @@ port starts 2.16 east of the tile array at 0.817 of the width.
 
 ``make check-floorplan-selftest BLOCK=... STAGE=...`` runs the check on the database, which must pass,
 and on copies under ``build/BLOCK/selftest/``, each of which must fail with the expected line: at
-the tile ``in_sample[0]`` moved to the west edge, and at the top input bank 0 placed R0 and the
-decision pins moved to the west edge. CI runs the check and the self-test on the tile's global
+the tile ``in_sample[0]`` moved to the west edge, at the top input bank 0 placed R0 and the
+decision pins moved to the west edge, and at either level from global placement on one flop taken out
+of its chain, with its scan input fed from its own output. CI runs the check and the self-test on the tile's global
 placement and on the top's floorplan (``make ci-floorplan-top``, on the tile's views from placement),
 and ``make signoff`` on the placed tile and the placed top.
 

@@ -258,42 +258,46 @@ if {$flops != $scan_flops} {
 }
 
 # The next link of a chain from a net: a scan input, the chain's scan output, or the scan input of a
-# hardened block, searched through up to four levels of buffers, since a scan input may sit behind a
-# repair buffer and a flop's output may also drive buffers of its function.
-proc next_link {net chain depth} {
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getName] eq "scan_out\[$chain\]"} {
-      return [list end $bterm]
-    }
-  }
-  set buffers {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set pin [[$iterm getMTerm] getName]
-    set master [$inst getMaster]
-    if {$pin eq "SI"} {
-      return [list flop $inst]
-    } elseif {[$master isBlock] && [regexp {^scan_in\[([0-9]+)\]$} $pin -> inner]} {
-      return [list block [$inst findITerm "scan_out\[$inner\]"]]
-    } elseif {[string match BUF* [$master getName]] && $pin eq "A"} {
-      lappend buffers $inst
-    }
-  }
-  if {$depth < 4} {
-    foreach inst $buffers {
-      set found [next_link [[$inst findITerm Y] getNet] $chain [expr {$depth + 1}]]
-      if {$found ne ""} {
-        return $found
+# hardened block, searched breadth first through up to 24 levels of buffers, since the top's repair puts
+# long strings of buffers on the scan nets between the edge and the tiles, and a flop's output may also
+# drive buffers of its function.
+proc next_link {net chain} {
+  set level [list $net]
+  for {set depth 0} {$depth <= 24 && [llength $level]} {incr depth} {
+    set buffers {}
+    foreach net $level {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq "scan_out\[$chain\]"} {
+          return [list end $bterm]
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        set master [$inst getMaster]
+        if {$pin eq "SI"} {
+          return [list flop $inst]
+        } elseif {[$master isBlock] && [regexp {^scan_in\[([0-9]+)\]$} $pin -> inner]} {
+          return [list block [$inst findITerm "scan_out\[$inner\]"]]
+        } elseif {[string match BUF* [$master getName]] && $pin eq "A"} {
+          set output [[$inst findITerm Y] getNet]
+          if {$output ne "NULL"} {
+            lappend buffers $output
+          }
+        }
       }
     }
+    set level $buffers
   }
   return ""
 }
 
 proc chain_length {chain} {
+  global chain_blocks
+  set chain_blocks($chain) {}
   set block [ord::get_db_block]
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set length 0
@@ -303,7 +307,7 @@ proc chain_length {chain} {
       return "a loop at [$net getName]"
     }
     dict set visited [$net getName] 1
-    set link [next_link $net $chain 0]
+    set link [next_link $net $chain]
     if {$link eq ""} {
       break
     }
@@ -317,6 +321,7 @@ proc chain_length {chain} {
         set net [[$object findITerm QN] getNet]
       }
       block {
+        lappend chain_blocks($chain) "[plain [[$object getInst] getName]]/[[$object getMTerm] getName]"
         set net [$object getNet]
       }
     }
@@ -336,11 +341,29 @@ for {set chain 0} {$chain < $target_scan_chains} {incr chain} {
     continue
   }
   set length [chain_length $chain]
-  puts "scan chain $chain: $length"
+  if {[llength $chain_blocks($chain)]} {
+    puts "scan chain $chain: $length, through [join $chain_blocks($chain) {, }]"
+  } else {
+    puts "scan chain $chain: $length"
+  }
   if {![string is integer $length]} {
     failure "scan chain $chain is $length"
   } else {
     incr chained $length
+  }
+}
+# at a level with hardened blocks, every chain passes through exactly one chain of one block
+set hardened 0
+foreach inst $macros {
+  if {[[$inst getMaster] findMTerm "scan_in\[0\]"] ne "NULL"} {
+    incr hardened
+  }
+}
+if {$hardened} {
+  for {set chain 0} {$chain < $target_scan_chains} {incr chain} {
+    if {[info exists chain_blocks($chain)] && [llength $chain_blocks($chain)] != 1} {
+      failure "scan chain $chain passes through [llength $chain_blocks($chain)] chains of hardened blocks, not one"
+    }
   }
 }
 if {$target_scan_chains} {

@@ -1,6 +1,6 @@
 # The floorplan check must pass the level's database of stage STAGE and fail on broken copies of it: at the tile
 # one pin moved to the west edge, at the top one input bank mirrored the wrong way and the decision pins moved to
-# the west edge.
+# the west edge, and from global placement on one flop taken out of its chain.
 
 set block_name $::env(BLOCK)
 set stage $::env(STAGE)
@@ -53,6 +53,45 @@ read_db $source_db
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# from global placement on, one flop taken out of its chain, its scan input fed from its own output
+if {$stage ne "floorplan"} {
+  set removed ""
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm QN] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    foreach load [$output getITerms] {
+      if {[[$load getMTerm] getName] eq "SI" && [$load getInst] ne $inst} {
+        set removed $inst
+        set next $load
+        break
+      }
+    }
+    if {$removed ne ""} {
+      break
+    }
+  }
+  if {$removed eq ""} {
+    puts "selftest: FAIL, no flop drives the scan input of another directly in $source_db"
+    exit 1
+  }
+  set input [[$removed findITerm SI] getNet]
+  $next disconnect
+  $next connect $input
+  [$removed findITerm SI] disconnect
+  [$removed findITerm SI] connect $output
+  puts "selftest: [$removed getName] taken out of its chain"
+  expect_failure "a flop out of its chain" [write_copy flop_out_of_chain] "*FAIL: the chains hold * of * scan flops*"
+  [$removed findITerm SI] disconnect
+  [$removed findITerm SI] connect $input
+  $next disconnect
+  $next connect $output
+}
 
 if {$block_name eq "dfe_tile"} {
   set middle [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
