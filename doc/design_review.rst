@@ -227,4 +227,4 @@ After release 1.0 the banks' clock pins were gated by their accesses (Architectu
      - With a bank gate's enable tied to 1 the function is unchanged, so bench, gate-level runs, equivalence and mutants all pass and nothing shows that the gates save power.
      - serious
      - A bank gate check compares every gated pin with its access in every clock of every bench run, and the top's two sign-off configurations carry a goal of at most 420 mW on ``power_mw``.
-     - ``make bank-gate-check`` (every run passes, with edges of all four pin kinds compared) and ``make bank-gate-check-selftest`` (with the read gate of output bank 5 always open, every run fails on an extra edge); the power goal in the gated top's sign-off runs.
+     - ``make bank-gate-check`` (every run passes, with edges of all four pin kinds compared) and ``make bank-gate-check-selftest`` (with the read gate of output bank 5 always open, every run fails on an extra edge, and with the write gate of input bank 3 never open, on a missing edge); the power goal in the gated top's sign-off runs.

@@ -11,7 +11,7 @@ target                             runs                                         
 ``make gate-check``                ``tb/gate_check/gate_check.sh``, every bench run      ``build/sims/gate_check/runs/``
 ``make gate-check-selftest``       the same on RTL with ``engine_enable`` stuck at 1     ``build/sims/gate_check_selftest/``
 ``make bank-gate-check``           ``tb/bank_gate/bank_gate_check.sh``, every bench run  ``build/sims/bank_gate_check/runs/``
-``make bank-gate-check-selftest``  the same with output bank 5's read gate open         ``build/sims/bank_gate_selftest/``
+``make bank-gate-check-selftest``  the same with one gate open and one shut             ``build/sims/bank_gate_selftest/``
 ``make collision-cases``           ``tests/cases/bank_collision.sh``, four cases         ``build/sims/collision_cases/``
 ``make saturation``                ``tb/long/saturation.sh``, ``test=saturation``        ``build/sims/saturation/run.log``
 ``make saturation-selftest``       the same on RTL whose counters wrap                   ``build/sims/saturation_selftest/``
@@ -64,7 +64,7 @@ Bank clock gate check
 
 Each bank clock pin rises only in the clocks with an access of its kind (Architecture, section Bank clocks), and a gate that stays open changes no port. The module ``dfe_bank_gate_check`` (``tb/bank_gate/dfe_bank_gate_check.sv``) is bound into every ``dfe_ram_in`` and ``dfe_ram_out``. At each rising edge it takes the macro's ``ren_in`` and ``wen_in`` (or ``scan_en``), which is what the gate's latch holds, and it counts the edges of ``rclk`` and ``wclk`` from one falling edge to the next. A clock with its access high and no edge is a missing edge, and a clock with more edges than accesses an extra edge. Judging starts one clock after the first clock of reset. At the end of a run it prints the edges and idle clocks of each pin kind, and a run that compared no edge fails. ``tb/bank_gate/bank_gate_check.sh`` builds and runs the bench as the engine clock gate check does, and a run fails unless all four pin kinds (input read, input write, output read, output write) compared edges.
 
-On the RTL all 12 runs pass. The workload run compares 67,840 input read, 54,687 input write, 22,044 output read and 108,544 output write edges, that is 37.5%, 30.2%, 12.2% and 60.0% of the 5,650 clocks of each of the 32 banks, fill and drain included. The self-test applies ``tb/bank_gate/read_gate_open.patch`` to a copy of the RTL, which opens the read gate of output bank 5 in every clock, and passes only when every run fails on that pin's extra edge. Only the extra edge is tested by the self-test. The bench never raises ``scan_en``, so the branch of mode ``shift`` runs only in the collision cases, and the check reads the RTL alone.
+On the RTL all 12 runs pass. The workload run compares 67,840 input read, 54,687 input write, 22,044 output read and 108,544 output write edges, that is 37.5%, 30.2%, 12.2% and 60.0% of the 5,650 clocks of each of the 32 banks, fill and drain included. The self-test applies each of two patches to a copy of the RTL and passes only when every run fails on the changed pin: ``tb/bank_gate/read_gate_open.patch`` opens the read gate of output bank 5 in every clock (an extra edge), and ``tb/bank_gate/write_gate_shut.patch`` keeps the write gate of input bank 3 shut (a missing edge). Each failed all 12 runs, the shut gate at its first write (374 ns into the workload run). The bench never raises ``scan_en``, so the branch of mode ``shift`` runs only in the collision cases, and the check reads the RTL alone.
 
 Bank collision cases
 --------------------

@@ -117,6 +117,6 @@ Known gaps
 - Three mutants of the tile survive the mutation check, which passes with them. Each changes only the enable of the engines' clock gate (``engine_enable`` stuck at 1, ``in_start | presum_active`` stuck at 1, and the reset value of ``output_active`` inverted, which opens the gate one clock longer). The registers behind the gate load only under their own conditions, so no port changes and no test at the ports can see them. They show only in power.
 
   The module ``dfe_gate_check`` in tb/dfe_gate_check.sv checks these enables from inside the tile. It is bound into every ``dfe_tile`` and compares the enable of each engine's gate at every falling edge with the window of Engine, section Clock gates. The enable must be high in the clock in which ``in_start`` is high and in the 83 clocks after it, until position 79 has left the error stage, and low in every other clock. This includes the clocks of a reset, because the registers behind the gate have no reset. A reset ends the window at the edge at which it acts, and the check starts at the edge at which the first reset acts. Each of the three mutants, applied as a patch to a copy of the RTL, failed the check in the first clock checked (the second in three runs of an earlier build of the check), and a copy whose gate stays open one clock past the window fails it as well. Because the check reaches inside the design, which the sign-off bench must not do (item ``bench/inside`` of the design check), it is not one of the bench's files, and the mutation check still counts the three mutants as survivors. It is run by ``make gate-check`` and in CI, with the files of ``dfe_top`` and of the bench and the kit's model of ``ICGx1_ASAP7_75t_R``, and every run of the list passes with it. Its self-test is run by ``make gate-check-selftest`` (Own simulations, section Engine clock gate check).
-- A bank clock gate that stays open, or opens in a clock without an access, changes no port, so neither the bench nor the mutation check can see it. The bank gate check (Own simulations, section Bank clock gate check) compares every bank clock pin with its access in every clock of every run, on the RTL only, and its self-test opens one gate. A gate that stays shut while its access is high breaks the bank's data and fails the bench as well.
+- A bank clock gate that stays open, or opens in a clock without an access, changes no port, so neither the bench nor the mutation check can see it. The bank gate check (Own simulations, section Bank clock gate check) compares every bank clock pin with its access in every clock of every run, on the RTL only, and its self-test opens one gate and keeps another shut. A gate that stays shut while its access is high also breaks the bank's data and fails the bench.
 - The read/write collision checks of the banks stand in the bank wrappers and so run in RTL simulations only. The directed cases of ``make collision-cases`` drive each wrapper into a collision.
 - The top's static drop analysis must carry each tile's own power from the workload run at its M8-to-M5 via stacks, and an analysis with a tile at zero current is invalid (Specification, section Power). The top's drop was first measured in sign-off run S4 on run P10, at 9.20% on VSS and 8.99% on VDD, against the top's 1.5% (see runs/index.rst).

@@ -54,7 +54,7 @@ Open, each with a row of its own in signoff/pending where it is a target of the 
 - In flat timing the port delays count from the mean clock arrival of every register in the session, tile registers included, so its port paths are not directly comparable with the top's own sign-off (doc/own_checks.rst).
 - No top has been fully built with the flow at the head of main. N2 (gated banks, before the reset tree fix) reached global route with setup at -122.6 ps at the register block's gate enables, the miss that the reset tree fix (design review, row L3) addresses; N3 after the fix was built through placement, and its placement was then rebuilt byte for byte in M3. The gated top's clock stage grew the tree and its leaf balance to 5,866 cells against M1's 4,009, because on the new placement the raw tree spread 201.4 ps at SS against 167.1 ps, with the late 2% of the leaves behind clock gate clones and in the south-east corner.
 - `at_mean_arrival` chooses the ports' reference register from the timing at the moment the SDC is read. The top's global route stage, ECO and Vt stage read the SDC before any wire was estimated or read, so in M1 they timed port paths against a register chosen on timing without wires: its Vt stage read -2.7 ps of hold at FF (and -5.5 ps on the scan enable's paths with the scan inputs released) where the same database with the SDC read after the SPEF reads +5.2 ps, and its global route stage added hold buffers at the ports that extraction does not need (run K5). The flow at the head of main reads the SDC again once the wires are there in those three stages, and its global route stage has run in M2 and N2; no top has been routed with it yet. The tile's global route stage and ECO read their SDC in the same order and are left as they are, since the tile is signed off and a change there rebuilds every level. (The earlier reading, that the flow's two-corner sessions refer the ports to another register than sign-off's one-corner sessions, was refuted in K5: on M1's final database the two read the port paths within 0.5 ps.)
-- The bank gate check reads the RTL alone, and its self-test tries only an extra edge. The bench never raises `scan_en`, so the gates' shift branch runs only in the collision cases. The wrappers' collision checks run in RTL simulations only, since the netlists hold no wrappers. The macro models' old checks also ran in the gate-level runs, but behind gated pins they would never arm (design review, row B1).
+- The bank gate check reads the RTL alone. The bench never raises `scan_en`, so the gates' shift branch runs only in the collision cases. The wrappers' collision checks run in RTL simulations only, since the netlists hold no wrappers. The macro models' old checks also ran in the gate-level runs, but behind gated pins they would never arm (design review, row B1).
 - The top's stages were not exactly repeatable. The clean run M1's clock stage, on the same placed database as P14's and at the same 12 threads, mirrored 15,387 cells against P14's 15,384, and the global route stages that followed diverged (P14: setup +30.4 ps and hold +9.7 ps at the end of the stage; M1: +2.4 ps and -0.6 ps). Trial Q1 ran the gated top's clock stage twice from one placed database with a digest after each step: cells, places and nets agreed up to the mirroring, which differed in one cell. Mirroring in a session of its own (commit 91c447c) did not pin it: M3's clock stage, from a placed database byte-identical to Q1's, created the same hold buffers in another order and mirrored one cell differently again. In Q2 two runs of the stage with lists of the objects in id order agreed at every step, and their order differs from Q1's and M3's: the order follows the session's memory history, and no setting of the flow was found that pins it (the stage was not tried on one thread). The tile (rebuilt at 4 threads into views byte-identical to M1's) and the top's stages up to placement repeated exactly.
 
 ## Using the repository
