@@ -125,6 +125,32 @@ proc eco_changed_nets {before after} {
   return [dict keys $nets]
 }
 
+# A net whose global route guides no longer reach all of its pins stops the resizer with RSZ-0074 when it
+# builds that net's tree (net17910 of run M4, a repair buffer's net of 69 loads). Such a net is left out of the
+# repair and the repair is run again. The nets are free again before the database is written.
+set guide_skipped {}
+proc repair_around_guides {label script} {
+  global guide_skipped
+  while 1 {
+    utl::teeStringBegin
+    set code [catch {uplevel 1 $script} message]
+    set log [utl::teeStringEnd]
+    if {!$code} {
+      return
+    }
+    if {![regexp {RSZ-0074\] Failed to build tree from global routes for pin '[^']*' and net '([^']+)'} $log -> name]} {
+      fail "$label: $message"
+    }
+    set net [get_nets -quiet $name]
+    if {$net eq "" || $name in $guide_skipped || [llength $guide_skipped] >= 20} {
+      fail "$label: RSZ-0074 on net $name, after [llength $guide_skipped] nets left out"
+    }
+    puts "eco: net $name left out of the $label, because its guides do not reach all of its pins"
+    lappend guide_skipped $name
+    set_dont_touch $net
+  }
+}
+
 set before [instance_states]
 global_route -start_incremental
 
@@ -132,7 +158,7 @@ set scan_inputs [get_ports {scan_en scan_in*}]
 unset_case_analysis $scan_inputs
 set_max_transition $eco_slew_limit [current_design]
 source_layer_rc $eco_estimate_scale
-repair_design -slew_margin 0
+repair_around_guides "slew repair" {repair_design -slew_margin 0}
 source_layer_rc 1.0
 read_constraints $sdc_func
 set_max_transition $eco_slew_limit [current_design]
@@ -161,7 +187,7 @@ foreach name [eco_changed_nets $before [instance_states]] {
 puts "eco: $estimated nets of the slew repair estimated again at the platform's RC"
 report_shift_hold eco_estimated
 
-repair_hold_both_modes $eco_hold_margin
+repair_around_guides "hold repair" {repair_hold_both_modes $eco_hold_margin}
 
 # Hold endpoints under zero after the repair, in both modes, each get a delay cell ahead of it, beside
 # its instance.
@@ -196,6 +222,10 @@ proc mend_hold {cell} {
   return $count
 }
 puts "eco: [mend_hold $eco_hold_cell] hold cells ahead of endpoints that the repair left"
+foreach name $guide_skipped {
+  unset_dont_touch [get_nets $name]
+}
+puts "eco: [llength $guide_skipped] nets left out of the repairs: [join $guide_skipped {, }]"
 report_corner_timing eco_repaired
 
 # legalisation
