@@ -184,6 +184,15 @@ global route then routes those nets, and the detailed router resolves what is le
 can be left without an access point (``DRT-1231``), and its net is then routed again as well, for up to
 three rounds.
 
+A net whose guides in the routed database no longer reach all of its pins stops the resizer with ``RSZ-0074``
+as soon as it builds that net's tree, whether or not the net misses anything. Why a net's guides miss a pin
+was not traced. A likely cause is the global route stage's legalization after its repairs, which can move a
+load into a routing cell that its net's guides do not cover, while the detailed router reaches such a pin
+without them. The ECO leaves such a net out
+of both repairs (``set_dont_touch``), runs the repair again, names the net in its log and frees it before the
+database is written. In run M4 one net was left out, ``net17910`` (a repair buffer with 69 loads), and
+sign-off judges its slew and its paths' hold like any other net's.
+
 The nets that the repair changes are timed on estimates from their global routes until they are routed and
 extracted, and those estimates read low. In run P14 the first round rebuilt a net of the scan enable's tree
 (``net19303``, ten clock gate enables over about 110 um) to 273.6 ps by its estimate, and it read 326.6 ps once
