@@ -127,7 +127,8 @@ proc eco_changed_nets {before after} {
 
 # A net whose global route guides no longer reach all of its pins stops the resizer with RSZ-0074 when it
 # builds that net's tree (net17910 of run M4, a repair buffer's net of 69 loads). Such a net is left out of the
-# repair and the repair is run again. The nets are free again before the database is written.
+# slew repair, which is run again, and out of the hold repair. The nets are free again before the database is
+# written.
 set guide_skipped {}
 proc repair_around_guides {label script} {
   global guide_skipped
@@ -187,7 +188,8 @@ foreach name [eco_changed_nets $before [instance_states]] {
 puts "eco: $estimated nets of the slew repair estimated again at the platform's RC"
 report_shift_hold eco_estimated
 
-repair_around_guides "hold repair" {repair_hold_both_modes $eco_hold_margin}
+# the hold repair keeps those nets out too; it reports through a redirect of its own, so it is not wrapped
+repair_hold_both_modes $eco_hold_margin
 
 # Hold endpoints under zero after the repair, in both modes, each get a delay cell ahead of it, beside
 # its instance.
