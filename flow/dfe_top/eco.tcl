@@ -209,9 +209,8 @@ proc mend_hold {cell} {
     lappend pins $name
   }
   set count 0
-  set block [ord::get_db_block]
   foreach name [lsort -unique $pins] {
-    set iterm [$block findITerm $name]
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
     set box [[$iterm getInst] getBBox]
     set x [ord::dbu_to_microns [$box xMin]]
     set y [ord::dbu_to_microns [$box yMin]]
