@@ -16,7 +16,7 @@ FLOW_LIB := $(wildcard flow/lib/*.tcl)
 rtl_files = $(shell echo 'source flow/lib/platform.tcl; source flow/$(1)/setup.tcl; puts [join $$rtl_files]' | tclsh)
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE help synth floorplan global_place place clock global_route route eco eco_repair eco_vt final views picture routed-picture check-floorplan \
+.PHONY: FORCE help synth floorplan global_place place clock global_route route eco eco_repair eco2_repair eco2 eco_vt final views picture routed-picture check-floorplan \
 	check-floorplan-selftest ci-flow ci-floorplan-top ci-views ci clean-block
 
 help:
@@ -162,6 +162,8 @@ global_route: build/$(BLOCK)/global_route.odb
 route: build/$(BLOCK)/route.odb
 eco: build/$(BLOCK)/eco.odb
 eco_repair: build/dfe_top/eco_repair.odb
+eco2_repair: build/dfe_top/eco2_repair.odb
+eco2: build/dfe_top/eco2.odb
 eco_vt: build/$(BLOCK)/eco_vt.odb
 final: build/$(BLOCK)/final/$(BLOCK).gds build/$(BLOCK)/synth/$(BLOCK).v
 views: $(tile_views)

@@ -14,6 +14,8 @@ target (``BLOCK=dfe_top``)         result
 ``make route``                     ``build/dfe_top/route.odb``, no violation, no unrouted net
 ``make eco_repair``                ``build/dfe_top/eco_repair.odb``, slew and hold repair on the routed database
 ``make eco``                       ``build/dfe_top/eco.odb``, the repaired database routed again
+``make eco2_repair``               ``build/dfe_top/eco2_repair.odb``, repeaters on the first pass's extraction
+``make eco2``                      ``build/dfe_top/eco2.odb``, the second pass routed
 ``make eco_vt``                    ``build/dfe_top/eco_vt.odb``, setup repair by Vt on the ECO's wires
 ``make final``                     ``build/dfe_top/final/``: database, DEF, netlist, SPEF and GDS
 ``make routed-picture``            ``build/dfe_top/reports/final.png``
@@ -170,75 +172,71 @@ detailed routing all the same and must report nothing.
 ECO
 ---
 
-The ECO works on the routed database in three stages: the repair, its route, and the Vt stage. The repair and
-the Vt stage read parasitics extracted by OpenRCX in a session of their own, in each corner, and both touch
-only what misses, or nearly misses, on those parasitics.
+The ECO works on the routed database in two passes and a Vt stage. Each pass reads parasitics extracted by
+OpenRCX in a session of its own and touches only what misses, or nearly misses, on those parasitics, so that
+every net it does not change keeps its detailed wires and its extracted timing. Shared settings and procedures
+are in ``flow/dfe_top/eco_lib.tcl``.
 
-``make eco_repair`` (``flow/dfe_top/eco_repair.tcl``) repairs slew and hold, and ``make eco``
-(``flow/dfe_top/eco.tcl``) routes the repaired database. After the slew repair described below, every load
-pin over 290 ps on the extracted wires, with the scan inputs released, gets a repeater (``BUFx6f``) with the
-other such loads of its net within 20 um of the farthest one, halfway between the net's driver and those loads.
-On M4's routed database the slew repair below had found one violation and left 11 pins over the kit's 320 ps, up
-to 544.0 ps on the scan enable's net to the register block's clock gate clones (48 loads, 182 ps of wire delay to
-the farthest), which sign-off then failed (S16). With one ``BUFx4f`` for all far loads of a net (trial E6) the
-ECO's extraction read 5 pins over 320 ps, up to 350.8 ps behind a repeater that drove 50.8 fF; with clusters
-(trial E7) it read 3, two of them the inputs of new repeaters on the driver's long net (442.4 ps) and one a clock
-tree pin. The step is not yet enough: such a net needs repeaters all along it, or a second pass on the ECO's own
-extraction. Clock nets and driver pins are left to the repair. The pins are found
-before the repair, after which the timer reads none of them over the limit, and the repeaters go in after it,
-because ``insert_buffer`` crashed in the placer's legality check when it came first in the session, and cells
-made in the database by hand left the parasitics estimator inconsistent (``EST-0104``). Slew is repaired to 290 ps, about nine
-tenths of the kit's 320 ps limit, with no repeaters by length and with the scan inputs released from case
-analysis, since sign-off judges slew in mode ``shift`` as well, where the scan enable's tree switches. Hold is
-repaired in both modes to 5 ps. The hold repair can put a buffer where a setup path passes too: in run M4 it
-put a 130 ps ``HB4xp67`` (at SS) on the reset synchroniser's net that also feeds the enables of clock gates
-clocked about 250 ps ahead of their registers, and setup there fell from about +29 ps to -101.8 ps by the
-estimate. Every buffer that the hold repair added and through which a setup path at SS then misses is taken
-out again, its loads joined back to its input net. An endpoint that misses hold after that, whether the repair
-left it (``RSZ-0064``) or a buffer was taken out, gets a delay cell ahead of its pin, where no other path
-passes, in up to three rounds; a cell after which that endpoint's setup misses, where it met before or by less,
-is taken out, and the miss is left to the stage's report. Cells placed as before, up to their Vt flavour, are
-locked while the new and resized cells are legalized. A net loses its wires only when one of its instances is
-new, removed, resized or moved, or when a pin joined or left it; an instance whose other pins are unchanged
-keeps the wires of its other nets, so that a scan enable pin that a repeater now drives does not reroute its
-clock gate's clock nets. The repairs themselves already leave the nets that they change without wires (in run
-M4 none of the 159 changed nets had wires left when the stage came to remove them), so the stage's own removal
-is a guard. The incremental global route then routes those nets, and the repaired database is written with
-its guides. ``make eco`` routes it in a session of its own, in which the detailed router resolves what is left.
-A pin can be left without an access point (``DRT-1231``), and the router stops: in run M4 the scan enable pin
-of a flop whose net and neighbours the repair had not touched. Routing again in the same session, with that
-net's wires removed, started from the stopped route's partial state and ended after 64 passes with 444
-violations, shorts of the changed nets among them; a fresh session from the repaired database with that net's
-wires removed routed past the point of the stop. So the error's pin, which it names only in the log, is taken
-from the captured log, its net is added to ``build/dfe_top/eco_reroute_nets.txt``, and the stage exits with
-code 3, on which make runs it again from the repaired database, at most four times; each run removes the wires
-of every net in that list before it routes, and has its own log (``logs/eco_run1.log`` and on).
+==========================  =============================================================================
+stage                       work
+==========================  =============================================================================
+``route_clock_slew``        clock pins over 55 ps at TT on ``route.spef`` (``flow/dfe_top/clock_slew.tcl``)
+``eco_repair``              slew and hold repair of the routed database, repeaters for the pins over the
+                            slew limits (``flow/dfe_top/eco_repair.tcl``)
+``eco``                     detailed route of the repaired database (``flow/dfe_top/eco.tcl``)
+``eco_clock_slew``          clock pins over 55 ps at TT on ``eco.spef``
+``eco2_repair``             repeaters for the pins that the first pass's extraction still reads over the
+                            limits (``flow/dfe_top/eco2_repair.tcl``)
+``eco2``                    detailed route of the second pass (``flow/dfe_top/eco.tcl``, ``ECO_STAGE=eco2``)
+``eco_vt``                  setup, then hold, by Vt swaps on ``eco2.spef`` (``flow/dfe_top/eco_vt.tcl``)
+==========================  =============================================================================
 
-A net whose guides in the routed database no longer reach all of its pins stops the resizer with ``RSZ-0074``
-as soon as it builds that net's tree, whether or not the net misses anything. Why a net's guides miss a pin
-was not traced. A likely cause is the global route stage's legalization after its repairs, which can move a
-load into a routing cell that its net's guides do not cover, while the detailed router reaches such a pin
-without them. The ECO leaves such a net out
-of both repairs (``set_dont_touch``), runs the repair again, names the net in its log and frees it before the
-database is written. In run M4 one net was left out, ``net17910`` (a repair buffer with 69 loads), and
-sign-off judges its slew and its paths' hold like any other net's.
+Slew is judged at 290 ps at SS, about nine tenths of the kit's 320 ps limit, with the scan inputs released from
+case analysis, since sign-off judges slew in mode ``shift`` as well, where the scan enable's tree switches. The
+first pass runs the resizer's slew repair (``repair_design``) with no repeaters by length. The nets that it
+changes are timed on their global routes, whose estimates read low against extraction (on average 1.20 times
+low for input pins over 200 ps, up to 1.85), so during this repair the layers' resistance and capacitance
+count 1.2 times the platform's (``eco_estimate_scale``). Before the hold repair those nets are estimated again
+at the platform's values. The resizer does not see every pin that the extraction reads over the limit, so the
+pins over 290 ps are listed before the repair, and after it each such load pin gets a repeater (``BUFx6f``),
+shared by the other such loads of its net within 20 um of the farthest one and placed halfway between the
+net's driver and those loads. ``insert_buffer`` crashes in the placer's legality check (``Opendp::pointOffMacro``)
+when it is the first placement change of a session, and cells made in the database by hand leave the
+parasitics estimator inconsistent (``EST-0104``), so the repeaters go in after the repair.
 
-The nets that the repair changes are timed on estimates from their global routes until they are routed and
-extracted, and those estimates read low. In run P14 the first round rebuilt a net of the scan enable's tree
-(``net19303``, ten clock gate enables over about 110 um) to 273.6 ps by its estimate, and it read 326.6 ps once
-routed and extracted, over the kit's 320 ps; sign-off run S10 failed on it. On that round's database, the 781
-input pins over 200 ps extracted read on average 1.20 times their estimate, up to 1.85 (28 of them over 1.44).
-Two measures follow. The slew repair estimates the nets it changes with the layers' resistance and
-capacitance at 1.2 times the platform's (``eco_estimate_scale``), while every other net keeps its extracted
-parasitics. On P14's routed database the repair then put 60 buffers on the 39 nets where it had put 45, and
-its extraction read no pin over 290 ps (the net above 249.5 ps; run E5). A second round of the same repair
-against the first round's own extraction was tried (commits dfe6ba6 and c1cd807) and taken out again: its
-repair stopped with ``RSZ-0074`` on a net that the first round had changed, whose guides in the first round's
-database reach only part of its pins, and ``global_route`` on the routed database routes no net, since every
-net has its detailed wires, so the guides could not be made again that way. Before the hold repair, the nets
-that the slew repair changed are estimated again at the platform's resistance and capacitance, so that the hold
-repair does not count the raised delays. In the clean run of ``make signoff`` this changed no figure (worst hold
-with the scan inputs released -7.9 ps before and after, and the same 58 hold buffers).
+A repeater halfway along a long net leaves the driver's part of the net long, and its input can still read
+over the limit once routed (two such pins at 326.3 and 327.6 ps at SS in the clean run of ``make signoff`` at
+commit 06e7825). The second pass therefore reads the first pass's own extraction and gives every pin still over
+290 ps a repeater in the same way, halfway between its driver and it. A second run of the resizer's repair is
+not made there, because it stops with ``RSZ-0074`` on nets whose guides in the routed database reach only part
+of their pins. When the second pass finds nothing, its route stage writes the database unchanged.
+
+Sign-off allows 60 ps of slew at every pin of the clock network at TT, a corner that the repair sessions do not
+load. A session of TT alone on each pass's extraction lists the clock pins over 55 ps, leaving out the loads of
+a net whose driver's input is itself over the limit, since their slew comes from above. The pass gives each
+listed pin a clock buffer (``BUFx12_ASAP7_75t_L``) in the same way as the signal repeaters, on a net marked as
+a clock net, so that the router keeps it on M4 and above. Such a buffer adds one stage to its leaves, which the
+hold repair that follows in the first pass, and the Vt stage, then meet.
+
+Hold is repaired in both modes to 5 ps. A hold buffer through which a setup path at SS then misses is taken out
+again, its loads joined back to its input net, because such a buffer on the reset net that also feeds the
+enables of early-clocked clock gates costs over 100 ps of setup there. An endpoint that misses hold after that
+gets a delay cell ahead of its pin, where no other path passes, in up to three rounds; a cell after which that
+endpoint's setup misses, where it met before or by less, is taken out and the miss is left to the stage's
+report. A net whose guides no longer reach all of its pins stops the resizer with ``RSZ-0074``, so it is left
+out of both repairs (``set_dont_touch``), named in the log and freed before the database is written; sign-off
+judges it like any other net. Why such a net's guides miss a pin is not known.
+
+In each pass, cells placed as before, up to their Vt flavour, are locked while the new and resized cells are
+legalized. A net loses its wires only when one of its instances is new, removed, resized or moved, or when a pin
+joined or left it, so a scan enable pin that a repeater now drives does not reroute its clock gate's clock nets.
+The incremental global route routes those nets, and the repaired database is written with its guides. Its
+detailed route runs in a session of its own. A pin can be left without an access point (``DRT-1231``), and the
+router stops; a retry in the same session starts from the partial route and does not converge. So the error's
+pin, which it names only in the log, is taken from the captured log, its net is added to the pass's list
+(``build/dfe_top/eco_reroute_nets.txt`` or ``eco2_reroute_nets.txt``), and the stage exits with code 3, on
+which make runs it again from the repaired database, at most four times. Each run removes the wires of every
+net in that list before it routes and has its own log (``logs/eco_run1.log``, ``logs/eco2_run1.log`` and on).
 
 ``make eco_vt`` (``flow/dfe_top/eco_vt.tcl``) repairs setup by Vt alone: every cell of
 the L or R flavour on a path under 5 ps of setup slack at SS goes to its SL twin, which has the same size and
@@ -264,13 +262,6 @@ slower cell (its buffers are R already), so its paths stay at -5.5 ps in the sta
 
 The final stage takes the Vt stage's database (``TOP_FINAL_STAGE=eco_vt``, the default; ``route`` and
 ``eco`` name the earlier databases).
-
-Runs E1 to E3 repaired with the margins of the earlier stages (slew to 60% of the limit, wires over 150 um,
-setup 30 ps, hold 15 ps) and removed the wires of every net of each changed instance. Each hold buffer on a
-register's scan input thus rerouted that register's clock leaf, E3 removed the wires of 5,573 nets, and the
-detailed router worked over the whole die for 2 h 30 min; extracted, E3 read setup -21.2 ps. In the first trial
-of run E4, setup repaired to +10 ps on global-route estimates of the changed nets read -2.7 ps after the
-reroute, which is why setup moved to the Vt stage.
 
 Results
 -------

@@ -3,26 +3,26 @@ source flow/dfe_top/setup.tcl
 source flow/dfe_top/backend.tcl
 source flow/dfe_top/views.tcl
 
-# Detailed route of the ECO's repaired database (eco_repair.tcl), whose global routes guide the nets that the
-# repair changed; every other net keeps its detailed wires.
+# Detailed route of an ECO pass's repaired database, whose global routes guide the nets that the repair changed;
+# every other net keeps its detailed wires.
 #
-# A pin can be left without an access point (DRT-1231), and the router then stops. In run M4 that was the scan
-# enable pin of a flop whose net and neighbours the repair had not touched (u_feeder.bank[0].ram.write_data[35]_reg/SE
-# on net19082). Routing again in the same session, with that net's wires removed, started from the stopped route's
-# partial state and ended after 64 passes with 444 violations (shorts of the changed nets); a fresh session from the
-# repaired database with that net's wires removed routed past the point of the stop. So the stage starts from the
-# repaired database each time: the error names the pin only in the log, which is captured, the pin's net is added
-# to build/dfe_top/eco_reroute_nets.txt, and the stage exits with code 3, on which make runs it again (at most four
-# times, see flow/dfe_top/top.mk). Each run removes the wires of every net in that list before it routes.
+# A pin can be left without an access point (DRT-1231), and the router then stops. A retry in the same session
+# starts from the stopped route's partial state and does not converge, so the stage starts from the repaired
+# database each time: the pin's net, which the error names only in the log, is added to the pass's list
+# (build/dfe_top/eco_reroute_nets.txt or eco2_reroute_nets.txt), and the stage exits with code 3, on which make
+# runs it again (at most four times, see flow/dfe_top/top.mk). Each run removes the wires of every net in the list
+# before it routes.
 
+# The stage routes the first pass (eco, from eco_repair) or the second (eco2, from eco2_repair).
+set stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "eco"}]
 read_top_libraries {SS FF}
-read_stage eco_repair
+read_stage ${stage}_repair
 set_routing_layers -signal $signal_min_layer-$max_layer -clock $clock_min_layer-$max_layer
 set ::clock_tree_built 1
 read_constraints $sdc_func
 
 set block [ord::get_db_block]
-set reroute_file $build_dir/eco_reroute_nets.txt
+set reroute_file $build_dir/${stage}_reroute_nets.txt
 set reroute {}
 if {[file exists $reroute_file]} {
   set channel [open $reroute_file]
@@ -40,8 +40,20 @@ foreach name $reroute {
   puts "eco: net $name is routed again, because a pin of it had no access point in an earlier run"
 }
 
+# a pass that changed no net has nothing to route
+if {[unrouted_nets] == 0} {
+  puts "$stage: no net without wires, so nothing is routed"
+  set file [open $report_dir/${stage}_summary.txt w]
+  puts $file "$stage violations 0, unrouted nets 0, nothing routed"
+  close $file
+  check_constraints $stage
+  report_cells $stage
+  write_stage $stage
+  exit 0
+}
+
 utl::teeStringBegin
-set code [catch {detailed_route -output_drc $report_dir/eco_drc.rpt -output_maze $build_dir/logs/eco_maze.log -verbose 1} message]
+set code [catch {detailed_route -output_drc $report_dir/${stage}_drc.rpt -output_maze $build_dir/logs/${stage}_maze.log -verbose 1} message]
 set log [utl::teeStringEnd]
 if {$code} {
   set found {}
@@ -73,18 +85,18 @@ if {$code} {
 
 set violations [detailed_route_num_drvs]
 set unrouted [unrouted_nets]
-set file [open $report_dir/eco_summary.txt w]
+set file [open $report_dir/${stage}_summary.txt w]
 foreach channel [list stdout $file] {
-  puts $channel "eco violations $violations, unrouted nets $unrouted, nets routed again for DRT-1231: [llength $reroute]"
+  puts $channel "$stage violations $violations, unrouted nets $unrouted, nets routed again for DRT-1231: [llength $reroute]"
 }
 close $file
 if {$violations || $unrouted} {
-  write_db $build_dir/eco_failed.odb
-  fail "the ECO route leaves $violations violations and $unrouted unrouted nets (build/$block_name/eco_failed.odb)"
+  write_db $build_dir/${stage}_failed.odb
+  fail "the ECO route leaves $violations violations and $unrouted unrouted nets (build/$block_name/${stage}_failed.odb)"
 }
 
 check_supply_pins
 check_macros
-check_constraints eco
-report_cells eco
-write_stage eco
+check_constraints $stage
+report_cells $stage
+write_stage $stage

@@ -2,6 +2,7 @@ source flow/lib/flow.tcl
 source flow/dfe_top/setup.tcl
 source flow/dfe_top/backend.tcl
 source flow/dfe_top/views.tcl
+source flow/dfe_top/eco_lib.tcl
 
 read_top_libraries {SS FF}
 read_stage route
@@ -45,12 +46,7 @@ report_corner_timing eco_before
 # misses, is touched. Setup is left to the next stage (eco_vt.tcl), which swaps cells to a faster Vt on the
 # routed wires, because a net that this stage changes is timed on its global route until extraction: in the
 # first trial of run E4 the read register met +10 ps here and read -2.7 ps after the reroute.
-#
-# Slew: 290 ps, about nine tenths of the kit's 320 ps limit, with no repeaters by length, and with the scan
-# inputs released from case analysis, because sign-off judges slew in mode shift, where the scan enable's tree
-# switches. Under mode func's case analysis the repair passed over that tree (first trial of run E4), whose nets
-# read up to 339 ps after extraction on run P13.
-set eco_slew_limit 290
+
 # hold margin in ps over the extracted figures
 set eco_hold_margin 5
 # A hold miss that the repair leaves (RSZ-0064) gets this delay cell ahead of its endpoint.
@@ -87,43 +83,7 @@ proc source_layer_rc {scale} {
   }
 }
 
-proc placed_as_before {states other name} {
-  if {![dict exists $other $name]} {
-    return 0
-  }
-  set state [dict get $states $name]
-  set old [dict get $other $name]
-  regsub {_ASAP7_75t_(L|SL|R)$} [lindex $state 0] {} master
-  regsub {_ASAP7_75t_(L|SL|R)$} [lindex $old 0] {} old_master
-  return [expr {$master eq $old_master && [lrange $state 1 3] eq [lrange $old 1 3]}]
-}
 
-proc eco_changed_nets {before after} {
-  set nets [dict create]
-  foreach states [list $before $after] other [list $after $before] {
-    dict for {name state} $states {
-      if {[placed_as_before $states $other $name]} {
-        set old [dict get $other $name]
-        foreach net [lrange $state 4 end] old_net [lrange $old 4 end] {
-          if {$net ne $old_net} {
-            foreach changed [list $net $old_net] {
-              if {$changed ne ""} {
-                dict set nets $changed 1
-              }
-            }
-          }
-        }
-        continue
-      }
-      foreach net [lrange $state 4 end] {
-        if {$net ne ""} {
-          dict set nets $net 1
-        }
-      }
-    }
-  }
-  return [dict keys $nets]
-}
 
 # A net whose global route guides no longer reach all of its pins stops the resizer with RSZ-0074 when it
 # builds that net's tree (net17910 of run M4, a repair buffer's net of 69 loads). Such a net is left out of the
@@ -159,117 +119,7 @@ set scan_inputs [get_ports {scan_en scan_in*}]
 unset_case_analysis $scan_inputs
 set_max_transition $eco_slew_limit [current_design]
 
-# Slew on the extracted wires, mended after the repair below. On M4's routed database the extraction read 11 pins over the
-# kit's 320 ps with the scan inputs released, up to 544.0 ps at u_reg_block_shadow_coefficient_23_gate_gate_clone2/SE
-# (net19177, a BUFx16f with 48 loads, 182 ps of wire delay to that pin), and the slew repair below found one
-# violation and left all of them, so sign-off failed its electrical check on them (run M4). Here every load pin over
-# the repair's limit on the extracted parasitics gets, with the other such loads of its net near it, a repeater
-# halfway between the net's driver and those loads, which halves the wire that each of the two nets drives.
-set eco_slew_buffer BUFx6f_ASAP7_75t_R
-# Loads over the limit within this distance (um, Manhattan) of the farthest one share a repeater. In trial E6 one
-# BUFx4f for all 15 far loads of net19177 drove 50.8 fF and left four of them at up to 350.8 ps.
-set eco_slew_cluster 20
-proc extracted_slew_violators {} {
-  utl::redirectStringBegin
-  report_check_types -max_slew -violators -digits 1
-  set text [utl::redirectStringEnd]
-  set pins {}
-  set table 0
-  foreach line [split $text \n] {
-    set line [string trim $line]
-    if {[regexp {^Pin\s+Limit\s+Slew\s+Slack$} $line]} {
-      set table 1
-      continue
-    }
-    if {!$table || $line eq "" || [regexp {^-+$} $line] || $line eq "max slew"} {
-      continue
-    }
-    if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)$} $line -> pin limit slew slack]} {
-      fail "slew report line not understood: $line"
-    }
-    lappend pins [list $pin $slew]
-  }
-  if {[llength $pins] == 0 && [string match "*VIOLATED*" $text]} {
-    fail "slew report not understood: $text"
-  }
-  return $pins
-}
-proc mend_extracted_slew {cell violators} {
-  set groups [dict create]
-  foreach item $violators {
-    lassign $item name slew
-    set pin [get_pins -quiet $name]
-    if {$pin eq "" || [sta::pin_direction $pin] ne "input"} {
-      puts "eco: slew $slew ps at $name is left to the repair"
-      continue
-    }
-    set iterm [sta::sta_to_db_pin $pin]
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      continue
-    }
-    dict lappend groups [$net getName] [list $name $slew $iterm]
-  }
-  set count 0
-  dict for {net_name loads} $groups {
-    set net [[ord::get_db_block] findNet $net_name]
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq "" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
-      puts "eco: net $net_name ([llength $loads] loads over the limit) has no signal driver here and is left to the repair"
-      continue
-    }
-    set box [[$driver getInst] getBBox]
-    set dx [expr {([$box xMin] + [$box xMax]) / 2.0}]
-    set dy [expr {([$box yMin] + [$box yMax]) / 2.0}]
-    # clusters of the loads over the limit: the farthest load left from the driver and every load left within
-    # eco_slew_cluster of it
-    set placed {}
-    foreach load $loads {
-      lassign $load name slew iterm
-      set box [[$iterm getInst] getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
-      lappend placed [list [expr {abs($x - $dx) + abs($y - $dy)}] $x $y $name $slew]
-    }
-    set placed [lsort -real -decreasing -index 0 $placed]
-    set reach [ord::microns_to_dbu $::eco_slew_cluster]
-    while {[llength $placed]} {
-      lassign [lindex $placed 0] distance seed_x seed_y
-      set cluster {}
-      set rest {}
-      foreach load $placed {
-        lassign $load distance x y
-        if {abs($x - $seed_x) + abs($y - $seed_y) <= $reach} {
-          lappend cluster $load
-        } else {
-          lappend rest $load
-        }
-      }
-      set placed $rest
-      set sx 0.0
-      set sy 0.0
-      foreach load $cluster {
-        set sx [expr {$sx + [lindex $load 1]}]
-        set sy [expr {$sy + [lindex $load 2]}]
-      }
-      set n [llength $cluster]
-      set x [ord::dbu_to_microns [expr {round(($dx + $sx / $n) / 2.0)}]]
-      set y [ord::dbu_to_microns [expr {round(($dy + $sy / $n) / 2.0)}]]
-      insert_buffer -buffer_cell $cell -load_pins [get_pins [lmap load $cluster {lindex $load 3}]] -location [list $x $y] \
-        -buffer_name eco_slew_$count -net_name eco_slew_net_$count
-      puts [format "eco: %s at (%.1f, %.1f) ahead of %d loads of %s over the limit, up to %.1f ps" $cell $x $y $n \
-        $net_name [tcl::mathfunc::max {*}[lmap load $cluster {lindex $load 4}]]]
-      incr count
-    }
-  }
-  return $count
-}
-
+# pins over the limit on the extracted wires, found before the slew repair, after which the timer reads none
 set extracted_violators [extracted_slew_violators]
 puts "eco: [llength $extracted_violators] pins over the limit on the extracted wires"
 source_layer_rc $eco_estimate_scale
@@ -277,12 +127,10 @@ repair_around_guides "slew repair" {repair_design -slew_margin 0}
 source_layer_rc 1.0
 read_constraints $sdc_func
 set_max_transition $eco_slew_limit [current_design]
-# The pins over the limit are found before the repair, since after it the timer reads none of them over the
-# limit, and the repeaters go in after it: insert_buffer crashed in the placer's legality check (a floating point
-# exception in Opendp::pointOffMacro) when it came first in the session, and cells made in the database by hand
-# left the parasitics estimator inconsistent (EST-0104 in the repair). Each pin is grouped by its net after the
-# repair.
+# The repeaters go in after the repair, because insert_buffer crashes in the placer's legality check
+# (Opendp::pointOffMacro) when it is the first placement change of the session.
 puts "eco: [mend_extracted_slew $eco_slew_buffer $extracted_violators] repeaters for pins over the limit on the extracted wires"
+puts "eco: [mend_extracted_slew $eco_clock_buffer [read_clock_slew $build_dir/route_clock_slew.txt] eco_clock 1] clock buffers for clock pins over the limit at TT"
 read_constraints $sdc_func
 set_max_transition $eco_slew_limit [current_design]
 
@@ -466,49 +314,17 @@ puts "eco: [llength $guide_skipped] nets left out of the repairs: [join $guide_s
 report_corner_timing eco_repaired
 
 # legalisation
-# An instance is placed as before when its master, up to the kit's flavour (L, SL, R), its location and its
-# orientation are. A swap between flavours keeps the cell's size and pins. Such instances are locked, so that
-# only new and resized cells move, and the global routes of the other nets stay as they were timed.
-set repaired [instance_states]
-set locked {}
-foreach inst [[ord::get_db_block] getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [placed_as_before $repaired $before $name]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-if {[catch {check_placement -verbose} message]} {
-  fail "placement check: $message"
-}
+legalize_changed_cells $before
 global_connect
 
 # routing
 # A net loses its wires when one of its instances is new, removed, resized or moved, or when a pin joined or left
-# it. An instance that stays placed as before keeps the wires of its other nets: a scan enable pin that a
-# repeater now drives does not reroute its clock gate's clock nets. Every other net keeps its detailed route,
-# the clock tree's among them, so that the timing outside the repair stays as extracted. In run E4's first
-# attempt, which counted every net of an instance with a changed pin, 2,394 nets lost their wires for 60 new
-# cells. The incremental global route may end over capacity in a few edges (GRT-0116 on the top of run P10),
-# which detailed routing resolves.
+# it. Every other net keeps its detailed route, the clock tree's among them, so that the timing outside the repair
+# stays as extracted. The incremental global route may end over capacity in a few edges, which detailed routing
+# resolves.
 set block [ord::get_db_block]
 set changed [eco_changed_nets $before [instance_states]]
 puts "eco: [llength $changed] nets of changed cells and pins"
-proc destroy_wires {block names} {
-  set count 0
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr count
-    }
-  }
-  return $count
-}
 puts "eco: wires of [destroy_wires $block $changed] nets removed"
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_eco.rpt
 

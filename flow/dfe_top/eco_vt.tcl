@@ -24,18 +24,18 @@ set eco_vt_rounds 12
 set eco_vt_hold_margin 2
 
 read_top_libraries {SS FF}
-read_stage eco
+read_stage eco2
 set ::clock_tree_built 1
 read_constraints $sdc_func
 source $platform_dir/setRC.tcl
-# parasitics of the ECO's database, extracted in a session of their own (make rule build/dfe_top/eco.spef)
+# parasitics of the ECO's database, extracted in a session of their own (make rule build/dfe_top/eco2.spef)
 foreach corner {SS FF} {
-  read_spef -corner $corner $build_dir/eco.spef
+  read_spef -corner $corner $build_dir/eco2.spef
 }
 # the SDC again on the extracted wires, for its reference register, and the SPEF after it, for the SDC's loads
 read_constraints $sdc_func
 foreach corner {SS FF} {
-  read_spef -corner $corner $build_dir/eco.spef
+  read_spef -corner $corner $build_dir/eco2.spef
 }
 report_corner_timing eco_vt_before
 
