@@ -180,11 +180,11 @@ are in ``flow/dfe_top/eco_lib.tcl``.
 ==========================  =============================================================================
 stage                       work
 ==========================  =============================================================================
-``route_clock_slew``        clock pins over 55 ps at TT on ``route.spef`` (``flow/dfe_top/clock_slew.tcl``)
+``route_clock_slew``        sources of register clock pins over 55 ps at TT on ``route.spef``
 ``eco_repair``              slew and hold repair of the routed database, repeaters for the pins over the
                             slew limits (``flow/dfe_top/eco_repair.tcl``)
 ``eco``                     detailed route of the repaired database (``flow/dfe_top/eco.tcl``)
-``eco_clock_slew``          clock pins over 55 ps at TT on ``eco.spef``
+``eco_clock_slew``          the same on ``eco.spef``
 ``eco2_repair``             repeaters for the pins that the first pass's extraction still reads over the
                             limits (``flow/dfe_top/eco2_repair.tcl``)
 ``eco2``                    detailed route of the second pass (``flow/dfe_top/eco.tcl``, ``ECO_STAGE=eco2``)
@@ -211,12 +211,15 @@ commit 06e7825). The second pass therefore reads the first pass's own extraction
 not made there, because it stops with ``RSZ-0074`` on nets whose guides in the routed database reach only part
 of their pins. When the second pass finds nothing, its route stage writes the database unchanged.
 
-Sign-off allows 60 ps of slew at every pin of the clock network at TT, a corner that the repair sessions do not
-load. A session of TT alone on each pass's extraction lists the clock pins over 55 ps, leaving out the loads of
-a net whose driver's input is itself over the limit, since their slew comes from above. The pass gives each
-listed pin a clock buffer (``BUFx12_ASAP7_75t_L``) in the same way as the signal repeaters, on a net marked as
-a clock net, so that the router keeps it on M4 and above. Such a buffer adds one stage to its leaves, which the
-hold repair that follows in the first pass, and the Vt stage, then meet.
+Sign-off allows 60 ps of slew at the clock pin of every register at TT, a corner that the repair sessions do not
+load. A session of TT alone on each pass's extraction (``flow/dfe_top/clock_slew.tcl``) finds the register clock
+pins over 55 ps and follows each up the tree, from a pin to the clock input of its net's driver, while that input
+reads over 55 ps too, because a register pin's slow edge often begins above its leaf, at a slow input of the leaf
+buffer or of the delay chain ahead of it. The last pin reached is listed, and the pass gives it a clock buffer
+(``BUFx12_ASAP7_75t_L``) in the same way as the signal repeaters, on a net marked as a clock net, so that the
+router keeps it on M4 and above. The inputs of the tree's own buffers may read more than 55 ps: on a trial top's
+global route estimate (run N4) 107 of them did, up to 152.7 ps, while no register pin read over 41.8 ps. A clock
+buffer adds one stage ahead of its loads, which the first pass's hold repair and the Vt stage then meet.
 
 Hold is repaired in both modes to 5 ps. A hold buffer through which a setup path at SS then misses is taken out
 again, its loads joined back to its input net, because such a buffer on the reset net that also feeds the
