@@ -200,9 +200,11 @@ count 1.2 times the platform's (``eco_estimate_scale``). Before the hold repair 
 at the platform's values. The resizer does not see every pin that the extraction reads over the limit, so the
 pins over 290 ps are listed before the repair, and after it each such load pin gets a repeater (``BUFx6f``),
 shared by the other such loads of its net within 20 um of the farthest one and placed halfway between the
-net's driver and those loads. ``insert_buffer`` crashes in the placer's legality check (``Opendp::pointOffMacro``)
-when it is the first placement change of a session, and cells made in the database by hand leave the
-parasitics estimator inconsistent (``EST-0104``), so the repeaters go in after the repair.
+net's driver and those loads. ``insert_buffer`` crashes in the placer's legality check (``Opendp::pointOffMacro``, a
+floating point exception) when it is the first placement change of a session, and cells made in the database by
+hand leave the parasitics estimator inconsistent (``EST-0104``), so the repeaters go in after the repair. The
+second pass has no repair before its repeaters, so it first runs a detailed placement with every instance
+locked, which builds the placer's grid and moves nothing.
 
 A repeater halfway along a long net leaves the driver's part of the net long, and its input can still read
 over the limit once routed (two such pins at 326.3 and 327.6 ps at SS in the clean run of ``make signoff`` at
