@@ -10,7 +10,7 @@ The picture shows the routed top of run M1, the clean run of `make signoff`: the
 
 ## Targets and results
 
-This README's figures and its lists of what is closed and open stand as of the commit that last changed this file. The released state is release 1.0 (tag `release-1.0`, commit 0234c80: the top of runs E4 and V4 with the tile of T8 and V1, signed off in S6, S7, S9 and R2, release bars passed in R1 and R4, hand-off views of run H2). The figures of the ungated top come from run M1, one `make signoff SIGNOFF_FLAGS=--record` at commit 1702ab9 on an empty build folder (sign-off runs S12 to S15, all SIGNOFF PASS, every own check passed; its tile equals T8 and its tile's Vt recovery V1). M1's top clocks its banks in every cycle. The head of main gates each bank clock pin by its own access, and that gated top is not signed off: the rows marked gated give its figures, from run M4 (stages up to routing from commit b691ee4, ECO at 6307ab4) and its sign-off run S16, and a clean `make signoff` at commit 06e7825 (reported from two other machines, not run here) failed as listed in the open list below. Run M5 builds every level again at the head on an empty build folder; its tile and recovered tile are built and signed off (S17, S18, SIGNOFF PASS), and its top was in the ECO's second pass when this file was written. Earlier runs are described in runs/index.rst, and the release note is doc/release.rst.
+This README's figures and its lists of what is closed and open stand as of the commit that last changed this file. The released state is release 1.0 (tag `release-1.0`, commit 0234c80: the top of runs E4 and V4 with the tile of T8 and V1, signed off in S6, S7, S9 and R2, release bars passed in R1 and R4, hand-off views of run H2). The figures of the ungated top come from run M1, one `make signoff SIGNOFF_FLAGS=--record` at commit 1702ab9 on an empty build folder (sign-off runs S12 to S15, all SIGNOFF PASS, every own check passed; its tile equals T8 and its tile's Vt recovery V1). M1's top clocks its banks in every cycle. The head of main gates each bank clock pin by its own access, and that gated top is not signed off: the rows marked gated give its figures, from run M4 (stages up to routing from commit b691ee4, ECO at 6307ab4) and its sign-off run S16, and a clean `make signoff` at commit 06e7825 (reported from two other machines, not run here) failed as listed in the open list below. Run M5 builds every level again at the head on an empty build folder; its tile and recovered tile are built and signed off (S17, S18, SIGNOFF PASS), and its top was in the ECO's Vt stage when this file was written. Earlier runs are described in runs/index.rst, and the release note is doc/release.rst.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -48,7 +48,7 @@ Closed: one `make signoff` from a clean checkout ending in SIGNOFF PASS at every
 
 Open, each with a row of its own in signoff/pending where it is a target of the project's plan or a sign-off item that is not met:
 - The top's own logic is 45,396 own standard cells in M1's final database by `tools/cell_census.tcl` (27,965 of the synthesized netlist, 5,695 buffers kept by global placement, 4,009 cells of the clock tree and its leaf balance, 3,950 hold buffers, 2,380 repair buffers and clones, 893 port buffers, 348 clock gate clones, 155 in the tile and bank clock chains) against the 36,000 that the plan sets for the routed top's own logic (Specification, section Sizes); sign-off's size check counts the synthesized netlist, 33,806 cells, and passes. Five attempts: ordering the scan chains by clock leaf took 1,573 cells off the clock stage and is in the flow (K1; P14 44,891 own standard cells, E5 44,906 and signed off in S11, M1 45,396); keeping no buffers from global placement (+4,316 cells, K2), leading the input port registers' leaves (+186 hold buffers, K3) and delay cells in the leaf balance (-769 cells, but registers spread over 160 ps, K4) did not serve; reading the SDC again once the wires are estimated at global route (K5) took 533 hold buffers off that stage's input port paths and is in the flow at the head of main, not yet built into a top. K5 also measured the hold buffers' own budget on M1's extraction at FF: with 10 ps kept, their paths' slack would pay for at most 872 of its 3,924 HB cells, so even a top without any hold buffer would hold about 41,400 own cells. What limits the count: after global placement the synthesized netlist alone is about 28,000 cells and its buffers about 5,700, the port buffers 893, the tree without its balance chains about 1,500, so 36,000 would need a smaller synthesized netlist or a tree that needs no balance chains. The block is about 356,000 cells against the customer's estimate of about 186,000 (tile 38,810 against 21,000, within its 42,000 ceiling). The gated top's census at global route in N2 reads 46,905 own cells (3,296 hold buffers, 5,866 clock tree and leaf balance cells, and the 128 bank gates, 128 bank chain buffers and 128 bank pin buffers counted apart).
-- The gated top is not signed off. The clean `make signoff` at commit 06e7825 ended in SIGNOFF FAIL on the closed and the recovered top, on four items that the pending list did not cover: electrical, two inputs of the ECO's repeaters at 327.6 and 326.3 ps at SS (limit 320 ps) on the driver's still-long net; clocks, seven register clock pins over 60 ps at TT, up to 142.16 ps at `frame_start_reg/CLK` (in M5's routed top, on five leaf nets of the leaf balance's copies: a copy stands beside the tree buffer that it copies, and these registers lie far from it); the drop goal, 1.379% on VDD (1.378% recovered) against 1.1%; and the record, whose power is still M1's ungated 588.0 mW against the gated top's 349.8 mW. The ECO now has a second pass that reads the first pass's own extraction and gives every pin still over 290 ps a repeater, and in both passes a session of TT alone lists the register clock pins over 55 ps, each followed up the tree to where its slow edge begins, for a clock buffer there (commits ad502ae and 84a6927; doc/flow_top.rst, section ECO). In M5's routed top the first pass put 85 repeaters and 7 clock buffers, and on its own extraction no register clock pin read over 55 ps at TT (worst 42.7 ps, from 142.2 ps), while 8 pins still read over 290 ps at SS (six over 320 ps, up to 344.6 ps), the inputs of first-pass repeaters; the second pass gave them repeaters (runs/index.rst, M5). Electrical and clocks stay open until M5's top is signed off. The drop goal is listed as a miss in signoff/pending: the own estimate D1 finds no change of the grid over the banks that keeps to the rules, and more cut rows outside the banks, which would cost routing capacity, were not tried on the gated top. The record is listed too, until a sign-off run with `--record` renews it on the gated top. Power meets its goal (349.9 mW in S16). The reset's path into the enables of clock gates clocked about 250 ps ahead of the flops is the gated top's tightest setup margin. Not done: the Vt recovery of the gated top and its sign-off, the release bars and `make handoff`; release 1.1 is deferred. The decision against the output banks' staging register rests on estimates (runs/index.rst, Output bank staging register).
+- The gated top is not signed off. The clean `make signoff` at commit 06e7825 ended in SIGNOFF FAIL on the closed and the recovered top, on four items that the pending list did not cover: electrical, two inputs of the ECO's repeaters at 327.6 and 326.3 ps at SS (limit 320 ps) on the driver's still-long net; clocks, seven register clock pins over 60 ps at TT, up to 142.16 ps at `frame_start_reg/CLK` (in M5's routed top, on five leaf nets of the leaf balance's copies: a copy stands beside the tree buffer that it copies, and these registers lie far from it); the drop goal, 1.379% on VDD (1.378% recovered) against 1.1%; and the record, whose power is still M1's ungated 588.0 mW against the gated top's 349.8 mW. The ECO now has a second pass that reads the first pass's own extraction and gives every pin still over 290 ps a repeater, and in both passes a session of TT alone lists the register clock pins over 55 ps, each followed up the tree to where its slow edge begins, for a clock buffer there (commits ad502ae and 84a6927; doc/flow_top.rst, section ECO). In M5's routed top the first pass put 85 repeaters and 7 clock buffers, and on its own extraction no register clock pin read over 55 ps at TT (worst 42.7 ps, from 142.2 ps), while 8 pins still read over 290 ps at SS (six over 320 ps, up to 344.6 ps), the inputs of first-pass repeaters; the second pass gave them repeaters, and on its extraction the flow's own readings find no pin over 290 ps at SS and no register clock pin over 55 ps at TT (runs/index.rst, M5). Electrical and clocks stay open until M5's top is signed off. The drop goal is listed as a miss in signoff/pending: the own estimate D1 finds no change of the grid over the banks that keeps to the rules, and more cut rows outside the banks, which would cost routing capacity, were not tried on the gated top. The record is listed too, until a sign-off run with `--record` renews it on the gated top. Power meets its goal (349.9 mW in S16). The reset's path into the enables of clock gates clocked about 250 ps ahead of the flops is the gated top's tightest setup margin. Not done: the Vt recovery of the gated top and its sign-off, the release bars and `make handoff`; release 1.1 is deferred. The decision against the output banks' staging register rests on estimates (runs/index.rst, Output bank staging register).
 - Sign-off reads its DRC deck on the windows that it draws: 36 of the tile's 100 and 292 of the die's 1,457 (S12 to S15, as in S6, S9, R2 and R4). In the tile, 64 of its 11,189 RTL compare points (pre-sum registers) rest on 20,000 random cycles rather than a proof.
 - Three mutants of the tile survive sign-off's mutation check. Each changes only the enable of a clock gate and no port, and the bench may not reach inside the design. The engine clock gate check (`make gate-check`, in CI), a checker bound into every tile, failed on each of them applied as a patch to a copy of the RTL (the second in three runs of an earlier build of the check), and its self-test applies the first.
 - The scan shift simulation uses copies of the kit's cell models that drive flop outputs in the nonblocking region, and Verilator simulates two states (doc/own_sims.rst).
