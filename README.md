@@ -10,7 +10,7 @@ The picture shows the routed top of run M1, the clean run of `make signoff`: the
 
 ## Targets and results
 
-This README's figures and its lists of what is closed and open stand as of the commit that last changed this file. The released state is release 1.0 (tag `release-1.0`, commit 0234c80: the top of runs E4 and V4 with the tile of T8 and V1, signed off in S6, S7, S9 and R2, release bars passed in R1 and R4, hand-off views of run H2). The figures of the ungated top come from run M1, one `make signoff SIGNOFF_FLAGS=--record` at commit 1702ab9 on an empty build folder (sign-off runs S12 to S15, all SIGNOFF PASS, every own check passed; its tile equals T8 and its tile's Vt recovery V1). M1's top clocks its banks in every cycle. The head of main gates each bank clock pin by its own access, and that gated top is not signed off: the rows marked gated give its figures, from run M4 (stages up to routing from commit b691ee4, ECO at 6307ab4) and its sign-off run S16, and a clean `make signoff` at commit 06e7825 (reported from two other machines, not run here) failed as listed in the open list below. Run M5 builds every level again at the head on an empty build folder; its tile and recovered tile are built and signed off (S17, S18, SIGNOFF PASS), and its top was in the ECO's Vt stage when this file was written. Earlier runs are described in runs/index.rst, and the release note is doc/release.rst.
+This README's figures and its lists of what is closed and open stand as of the commit that last changed this file. The released state is release 1.0 (tag `release-1.0`, commit 0234c80: the top of runs E4 and V4 with the tile of T8 and V1, signed off in S6, S7, S9 and R2, release bars passed in R1 and R4, hand-off views of run H2). The figures of the ungated top come from run M1, one `make signoff SIGNOFF_FLAGS=--record` at commit 1702ab9 on an empty build folder (sign-off runs S12 to S15, all SIGNOFF PASS, every own check passed; its tile equals T8 and its tile's Vt recovery V1). M1's top clocks its banks in every cycle. The head of main gates each bank clock pin by its own access, and that gated top is not signed off: the rows marked gated give its figures, from run M4 (stages up to routing from commit b691ee4, ECO at 6307ab4) and its sign-off run S16, and a clean `make signoff` at commit 06e7825 (reported from two other machines, not run here) failed as listed in the open list below. Run M5 builds every level again at the head on an empty build folder; its tile and recovered tile are built and signed off (S17, S18, SIGNOFF PASS), and its top was in the ECO's Vt stage when this file was written. M5's figures come from the flow of commit 84a6927 (its tile built at 06e7825, whose tile flow is the same; the later commits change only documents). At the head, `make signoff` does not pass: the gated top is not signed off, and its drop goal and its record are listed misses. Earlier runs are described in runs/index.rst, and the release note is doc/release.rst.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
