@@ -219,7 +219,7 @@ pins over 55 ps and follows each up the tree, from a pin to the clock input of i
 reads over 55 ps too, because a register pin's slow edge often begins above its leaf, at a slow input of the leaf
 buffer or of the delay chain ahead of it. The last pin reached is listed, and the pass gives it a clock buffer
 (``BUFx12_ASAP7_75t_L``) in the same way as the signal repeaters, on a net marked as a clock net, so that the
-router keeps it on M4 and above. In M5's routed top the list held seven register pins on five leaf nets of the leaf balance's copies (a copy stands beside the tree buffer that it copies, and these registers lie far from it), up to 142.2 ps at ``frame_start_reg/CLK``. The inputs of the tree's own buffers may read more than 55 ps: on a trial top's
+router keeps it on M4 and above. In M5's routed top the list held seven register pins on five leaf nets of the leaf balance's copies (a copy stands beside the tree buffer that it copies, and these registers lie far from it), up to 142.2 ps at ``frame_start_reg/CLK``; on M5's final top sign-off (runs S19 and S20) read no register clock pin over 42.7 ps at TT and no pin over 320 ps at any corner. The inputs of the tree's own buffers may read more than 55 ps: on a trial top's
 global route estimate (run N4) 107 of them did, up to 152.7 ps, while no register pin read over 41.8 ps. A clock
 buffer adds one stage ahead of its loads, which the first pass's hold repair and the Vt stage then meet.
 

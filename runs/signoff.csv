@@ -29,29 +29,29 @@ dfe_tile_rvt,timed_endpoints,17395
 dfe_tile_rvt,wire_length_um,226017
 dfe_top,bench_cycles,5651
 dfe_top,bench_lane_symbols_per_clock,25
-dfe_top,cell_area_um2,6780.94
+dfe_top,cell_area_um2,6754.24
 dfe_top,core_area_um2,140454
 dfe_top,die_area_um2,142111
 dfe_top,excepted_endpoints,16
 dfe_top,exceptions,3
-dfe_top,hold_slack_ns,0.005153
+dfe_top,hold_slack_ns,0.002384
 dfe_top,period_ns,0.9411
-dfe_top,power_mw,588.041
-dfe_top,setup_slack_ns,0.011431
-dfe_top,synth_cells,33806
-dfe_top,timed_endpoints,48737
-dfe_top,wire_length_um,1.01806e+06
+dfe_top,power_mw,349.91
+dfe_top,setup_slack_ns,0.01553
+dfe_top,synth_cells,34033
+dfe_top,timed_endpoints,49218
+dfe_top,wire_length_um,1.02276e+06
 dfe_top_rvt,bench_cycles,5651
 dfe_top_rvt,bench_lane_symbols_per_clock,25
-dfe_top_rvt,cell_area_um2,6780.94
+dfe_top_rvt,cell_area_um2,6754.24
 dfe_top_rvt,core_area_um2,140454
 dfe_top_rvt,die_area_um2,142111
 dfe_top_rvt,excepted_endpoints,16
 dfe_top_rvt,exceptions,3
-dfe_top_rvt,hold_slack_ns,0.005163
+dfe_top_rvt,hold_slack_ns,0.003663
 dfe_top_rvt,period_ns,0.9411
-dfe_top_rvt,power_mw,586.409
-dfe_top_rvt,setup_slack_ns,0.011625
-dfe_top_rvt,synth_cells,33806
-dfe_top_rvt,timed_endpoints,48737
-dfe_top_rvt,wire_length_um,1.01806e+06
+dfe_top_rvt,power_mw,348.242
+dfe_top_rvt,setup_slack_ns,0.015328
+dfe_top_rvt,synth_cells,34033
+dfe_top_rvt,timed_endpoints,49218
+dfe_top_rvt,wire_length_um,1.02276e+06

@@ -10,7 +10,7 @@ The picture shows the routed top of run M1, the clean run of `make signoff`: the
 
 ## Targets and results
 
-This README's figures and its lists of what is closed and open stand as of the commit that last changed this file. The released state is release 1.0 (tag `release-1.0`, commit 0234c80: the top of runs E4 and V4 with the tile of T8 and V1, signed off in S6, S7, S9 and R2, release bars passed in R1 and R4, hand-off views of run H2). The figures of the ungated top come from run M1, one `make signoff SIGNOFF_FLAGS=--record` at commit 1702ab9 on an empty build folder (sign-off runs S12 to S15, all SIGNOFF PASS, every own check passed; its tile equals T8 and its tile's Vt recovery V1). M1's top clocks its banks in every cycle. The head of main gates each bank clock pin by its own access, and that gated top is not signed off: the rows marked gated give its figures, from run M4 (stages up to routing from commit b691ee4, ECO at 6307ab4) and its sign-off run S16, and a clean `make signoff` at commit 06e7825 (reported from two other machines, not run here) failed as listed in the open list below. Run M5 builds every level again at the head on an empty build folder; its tile and recovered tile are built and signed off (S17, S18, SIGNOFF PASS), and its top was in the ECO's Vt stage when this file was written. M5's figures come from the flow of commit 84a6927 (its tile built at 06e7825, whose tile flow is the same; the later commits change only documents). At the head, `make signoff` does not pass: the gated top is not signed off, and its drop goal and its record are listed misses. Earlier runs are described in runs/index.rst, and the release note is doc/release.rst.
+This README's figures and its lists of what is closed and open stand as of the commit that last changed this file. The released state is release 1.0 (tag `release-1.0`, commit 0234c80: the top of runs E4 and V4 with the tile of T8 and V1, signed off in S6, S7, S9 and R2, release bars passed in R1 and R4, hand-off views of run H2). The figures of the ungated top come from run M1, one `make signoff SIGNOFF_FLAGS=--record` at commit 1702ab9 on an empty build folder (sign-off runs S12 to S15, all SIGNOFF PASS, every own check passed; its tile equals T8 and its tile's Vt recovery V1). M1's top clocks its banks in every cycle. The head of main gates each bank clock pin by its own access, and that gated top is not signed off: the rows marked gated give its figures, from run M4 (stages up to routing from commit b691ee4, ECO at 6307ab4) and its sign-off run S16, and a clean `make signoff` at commit 06e7825 (reported from two other machines, not run here) failed as listed in the open list below. Run M5 built every level again on an empty build folder, its tile at 06e7825 (whose tile flow is the head's) and its top with the flow of commit 84a6927 (the later commits change documents, the pending list and the record); its tile and recovered tile were signed off in S17 and S18 (SIGNOFF PASS), and its closed and recovered top were run through sign-off with `--record` in S19 and S20 at commit c8e5866. S19 and S20 passed every check but two: the drop goal, open under its pending row (a listed miss, 1.380% against 1.1%), and the record check, which failed only on the pending row that listed the old record, since `--record` renewed runs/signoff.csv; that row is removed (the rows marked gated give M5's figures). At the head, `make signoff` does not pass, because the gated top misses its drop goal, and only SIGNOFF PASS counts. Earlier runs are described in runs/index.rst, and the release note is doc/release.rst.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -33,10 +33,11 @@ This README's figures and its lists of what is closed and open stand as of the c
 | Flat timing | met at SS and FF in both modes | setup +11.4 ps at SS, hold +5.2 ps at FF, in both modes | own checks on M1 with the tile of T8 |
 | Outline | 1.5:1 with a 30% x 35% north-east notch | 461.7 x 307.8 um, notch 138.51 x 107.73 um | P2 to M1 |
 | Tile utilization | 60% at start | core sized at 60%, 64.0% routed | T8, own level report on M1 |
-| Top power, gated | goal at most 420 mW at the workload | 349.9 mW at TT on M4's closed top (302.1 mW of it in the banks and tiles), within the goal; the estimate from S14's report and the bank pins' rates was about 350 mW (M1: 588.0 mW ungated) | S16 power check |
-| Top drop, gated | goal at most 1.1% on each rail | 1.380% on VDD (9.66 mV at `clkbuf_leaf_80_clk`) and 1.255% on VSS on M4's closed top (1.379% in the clean `make signoff` at 06e7825): over the goal, a listed miss, and within the top's 1.5% (M1: 1.435% ungated) | S16 ir check and goals |
+| Top power, gated | goal at most 420 mW at the workload | 349.9 mW at TT on M5's closed top and 348.2 mW recovered (302.1 mW of it in the banks and tiles), within the goal; the estimate from S14's report and the bank pins' rates was about 350 mW (M1: 588.0 mW ungated) | S19, S20 power checks |
+| Top drop, gated | goal at most 1.1% on each rail | 1.380% on VDD (9.66 mV at `clkbuf_leaf_80_clk`) and 1.255% on VSS on M5's closed top, 1.379% and 1.237% recovered: over the goal, a listed miss, and within the top's 1.5% (M1: 1.435% ungated) | S19, S20 ir checks and goals |
 | Top timing, gated, at global route | setup and hold met | setup +22.4 ps, hold -13.9 ps (TNS -15.5 ps), no overflow; 44,548 own cells (M3: +28.7 ps, -13.7 ps, 44,532) | M4 at b691ee4 |
-| Top timing, gated, final | setup and hold met at sign-off | setup +5.3 ps at SS, hold +2.2 ps at FF (slack check passed, 36 items); 0 router violations; 44,633 own cells (2,954 hold buffers); S16 failed slew (11 pins over 320 ps at SS, up to 544.1 ps), clock slew (7 register clock pins over 60 ps at TT, up to 141.96 ps) and the drop goal; the ECO of 06e7825 left 2 pins over 320 ps (327.6 ps) and the same 7 clock pins | S16 on M4's final database, ECO at 6307ab4; clean `make signoff` at 06e7825 |
+| Top timing, gated, final | setup and hold met at sign-off | setup +15.5 ps at SS (+172.1 ps at TT, +235.4 ps at FF), hold +2.4 ps at FF (+10.3 ps at SS, +8.9 ps at TT) in mode func and +2.4 ps in mode shift, slack check passed (36 items); recovered setup +15.3 ps, hold +3.7 ps; 0 router violations; 44,724 own cells (2,933 hold buffers) | S19, S20 on M5 and V5 (flow of 84a6927) |
+| Top slew and clock, gated | 320 ps at SS; clock slew at most 60 ps at TT, port registers within 47 ps of the mean | no pin over 320 ps at any corner (worst 286.0 ps at SS, recovered 296.0 ps); clock slew 42.7 ps at TT at `reg_rst_n_reg/CLK`; port registers within 31.8 ps of the mean at SS (24.9 ps at TT, 20.6 ps at FF). S16 on M4 had failed both (11 pins over 320 ps; 7 register clock pins up to 141.96 ps), and the clean `make signoff` at 06e7825 failed both (2 pins at 327.6 ps; the same 7 clock pins) | S19, S20 electrical and clocks checks |
 | Bank clock pins, gated | every pin behind its own gate, clock slew at most 60 ps at TT | 128 of 128 traced to `clk` through their own gate; slew 28.2 to 30.5 ps at TT and 42.4 to 44.7 ps at SS after the clock stage; input bank read data +224.3 ps at SS | N2 |
 | Static IR drop | 0.5% in the tile, 1.5% in the top | tile 0.120% at 11.4 mW; top 1.435% on VDD and 1.349% on VSS (10.0 mV worst), with each tile at the 11.4 mW of its own run; 588.0 mW | S12; S14 ir check |
 | Vt mix | SLVT at most 25%, then 35% RVT by ECO | closed: tile 2.3% SLVT, 5.3% RVT; top 0.9% SLVT, 15.4% RVT. Recovered: tile 36.0% RVT, 2.3% SLVT; top 36.0% RVT, 0.9% SLVT | own Vt mix checks on M1 |
@@ -48,12 +49,12 @@ Closed: one `make signoff` from a clean checkout ending in SIGNOFF PASS at every
 
 Open, each with a row of its own in signoff/pending where it is a target of the project's plan or a sign-off item that is not met:
 - The top's own logic is 45,396 own standard cells in M1's final database by `tools/cell_census.tcl` (27,965 of the synthesized netlist, 5,695 buffers kept by global placement, 4,009 cells of the clock tree and its leaf balance, 3,950 hold buffers, 2,380 repair buffers and clones, 893 port buffers, 348 clock gate clones, 155 in the tile and bank clock chains) against the 36,000 that the plan sets for the routed top's own logic (Specification, section Sizes); sign-off's size check counts the synthesized netlist, 33,806 cells, and passes. Five attempts: ordering the scan chains by clock leaf took 1,573 cells off the clock stage and is in the flow (K1; P14 44,891 own standard cells, E5 44,906 and signed off in S11, M1 45,396); keeping no buffers from global placement (+4,316 cells, K2), leading the input port registers' leaves (+186 hold buffers, K3) and delay cells in the leaf balance (-769 cells, but registers spread over 160 ps, K4) did not serve; reading the SDC again once the wires are estimated at global route (K5) took 533 hold buffers off that stage's input port paths and is in the flow at the head of main, not yet built into a top. K5 also measured the hold buffers' own budget on M1's extraction at FF: with 10 ps kept, their paths' slack would pay for at most 872 of its 3,924 HB cells, so even a top without any hold buffer would hold about 41,400 own cells. What limits the count: after global placement the synthesized netlist alone is about 28,000 cells and its buffers about 5,700, the port buffers 893, the tree without its balance chains about 1,500, so 36,000 would need a smaller synthesized netlist or a tree that needs no balance chains. The block is about 356,000 cells against the customer's estimate of about 186,000 (tile 38,810 against 21,000, within its 42,000 ceiling). The gated top's census at global route in N2 reads 46,905 own cells (3,296 hold buffers, 5,866 clock tree and leaf balance cells, and the 128 bank gates, 128 bank chain buffers and 128 bank pin buffers counted apart).
-- The gated top is not signed off. The clean `make signoff` at commit 06e7825 ended in SIGNOFF FAIL on the closed and the recovered top, on four items that the pending list did not cover: electrical, two inputs of the ECO's repeaters at 327.6 and 326.3 ps at SS (limit 320 ps) on the driver's still-long net; clocks, seven register clock pins over 60 ps at TT, up to 142.16 ps at `frame_start_reg/CLK` (in M5's routed top, on five leaf nets of the leaf balance's copies: a copy stands beside the tree buffer that it copies, and these registers lie far from it); the drop goal, 1.379% on VDD (1.378% recovered) against 1.1%; and the record, whose power is still M1's ungated 588.0 mW against the gated top's 349.8 mW. The ECO now has a second pass that reads the first pass's own extraction and gives every pin still over 290 ps a repeater, and in both passes a session of TT alone lists the register clock pins over 55 ps, each followed up the tree to where its slow edge begins, for a clock buffer there (commits ad502ae and 84a6927; doc/flow_top.rst, section ECO). In M5's routed top the first pass put 85 repeaters and 7 clock buffers, and on its own extraction no register clock pin read over 55 ps at TT (worst 42.7 ps, from 142.2 ps), while 8 pins still read over 290 ps at SS (six over 320 ps, up to 344.6 ps), the inputs of first-pass repeaters; the second pass gave them repeaters, and on its extraction the flow's own readings find no pin over 290 ps at SS and no register clock pin over 55 ps at TT (runs/index.rst, M5). Electrical and clocks stay open until M5's top is signed off. The drop goal is listed as a miss in signoff/pending: the own estimate D1 finds no change of the grid over the banks that keeps to the rules, and more cut rows outside the banks, which would cost routing capacity, were not tried on the gated top. The record is listed too, until a sign-off run with `--record` renews it on the gated top. Power meets its goal (349.9 mW in S16). The reset's path into the enables of clock gates clocked about 250 ps ahead of the flops is the gated top's tightest setup margin. Not done: the Vt recovery of the gated top and its sign-off, the release bars and `make handoff`; release 1.1 is deferred. The decision against the output banks' staging register rests on estimates (runs/index.rst, Output bank staging register).
+- The gated top is not signed off: its sign-off runs S19 and S20 (run M5, flow of commit 84a6927) end in SIGNOFF FAIL on two items. The drop goal is open under its pending row, a listed miss: 1.380% on VDD closed and 1.379% recovered against the goal of 1.1%, within the top's 1.5%. The own estimate D1 finds no change of the grid over the banks that keeps to the rules, and more cut rows outside the banks, which would cost routing capacity, were not tried on the gated top. The record check failed only on the pending row that listed M1's old record: the runs' `--record` renewed runs/signoff.csv (349.9 mW closed, 348.2 mW recovered), and the row is removed; the record check with the row removed has not yet been seen in a run (a whole run takes over three hours; `--only record` compares nothing). So a clean `make signoff` at the head is expected to end with the top in SIGNOFF OPEN on the drop goal, and `make signoff` fails on it. The two items of the clean `make signoff` at commit 06e7825 that the pending list did not cover pass in S19 and S20: electrical (no pin over 320 ps, worst 286.0 ps at SS) after the ECO's second pass, which reads the first pass's own extraction and gives every pin still over 290 ps a repeater, and clocks (clock slew 42.7 ps at TT, from 142.16 ps at `frame_start_reg/CLK`) after the clock buffers that each pass puts where a TT session of its own, following the register clock pins over 55 ps up the tree, finds the slow edge (commits ad502ae and 84a6927; doc/flow_top.rst, section ECO). The root cause of those clock pins stays in the flow: the leaf balance places a leaf's copy beside the tree buffer that it copies, and some registers lie far from it; the clock stage was not changed, because that would rebuild the top from its clock stage. The ECO's 100 cells are counted under "other" by `tools/cell_census.tcl`, which has no rule for their names. The reset's path into the enables of clock gates clocked about 250 ps ahead of the flops is the gated top's tightest setup margin. Not done: the release bars and `make handoff` on the gated top; release 1.1 is deferred. The decision against the output banks' staging register rests on estimates (runs/index.rst, Output bank staging register).
 - Sign-off reads its DRC deck on the windows that it draws: 36 of the tile's 100 and 292 of the die's 1,457 (S12 to S15, as in S6, S9, R2 and R4). In the tile, 64 of its 11,189 RTL compare points (pre-sum registers) rest on 20,000 random cycles rather than a proof.
 - Three mutants of the tile survive sign-off's mutation check. Each changes only the enable of a clock gate and no port, and the bench may not reach inside the design. The engine clock gate check (`make gate-check`, in CI), a checker bound into every tile, failed on each of them applied as a patch to a copy of the RTL (the second in three runs of an earlier build of the check), and its self-test applies the first.
 - The scan shift simulation uses copies of the kit's cell models that drive flop outputs in the nonblocking region, and Verilator simulates two states (doc/own_sims.rst).
 - In flat timing the port delays count from the mean clock arrival of every register in the session, tile registers included, so its port paths are not directly comparable with the top's own sign-off (doc/own_checks.rst).
-- The gated top has been built through its final stage and its Vt recovery in M4 (stages up to routing from commit b691ee4, the ECO from 6307ab4; neither level's recovery signed off) and in the clean `make signoff` at commit 06e7825. N2 (gated banks, before the reset tree fix) reached global route with setup at -122.6 ps at the register block's gate enables, the miss that the reset tree fix (design review, row L3) addresses; N3 after the fix was built through placement, and its placement was then rebuilt byte for byte in M3. The gated top's clock stage grew the tree and its leaf balance to 5,866 cells against M1's 4,009, because on the new placement the raw tree spread 201.4 ps at SS against 167.1 ps, with the late 2% of the leaves behind clock gate clones and in the south-east corner.
+- The gated top has been built through its final stage and its Vt recovery in M4 (stages up to routing from commit b691ee4, the ECO from 6307ab4; neither level's recovery signed off), in the clean `make signoff` at commit 06e7825, and in M5 (flow of 84a6927, signed off but for the two items above in S19 and S20). N2 (gated banks, before the reset tree fix) reached global route with setup at -122.6 ps at the register block's gate enables, the miss that the reset tree fix (design review, row L3) addresses; N3 after the fix was built through placement, and its placement was then rebuilt byte for byte in M3. The gated top's clock stage grew the tree and its leaf balance to 5,866 cells against M1's 4,009, because on the new placement the raw tree spread 201.4 ps at SS against 167.1 ps, with the late 2% of the leaves behind clock gate clones and in the south-east corner.
 - `at_mean_arrival` chooses the ports' reference register from the timing at the moment the SDC is read. The top's global route stage, ECO and Vt stage read the SDC before any wire was estimated or read, so in M1 they timed port paths against a register chosen on timing without wires: its Vt stage read -2.7 ps of hold at FF (and -5.5 ps on the scan enable's paths with the scan inputs released) where the same database with the SDC read after the SPEF reads +5.2 ps, and its global route stage added hold buffers at the ports that extraction does not need (run K5). The flow at the head of main reads the SDC again once the wires are there in those three stages, and its global route stage has run in M2 and N2; no top has been routed with it yet. The tile's global route stage and ECO read their SDC in the same order and are left as they are, since the tile is signed off and a change there rebuilds every level. (The earlier reading, that the flow's two-corner sessions refer the ports to another register than sign-off's one-corner sessions, was refuted in K5: on M1's final database the two read the port paths within 0.5 ps.)
 - The bank gate check reads the RTL alone. The bench never raises `scan_en`, so the gates' shift branch runs only in the collision cases. The wrappers' collision checks run in RTL simulations only, since the netlists hold no wrappers. The macro models' old checks also ran in the gate-level runs, but behind gated pins they would never arm (design review, row B1).
 - The top's stages were not exactly repeatable. The clean run M1's clock stage, on the same placed database as P14's and at the same 12 threads, mirrored 15,387 cells against P14's 15,384, and the global route stages that followed diverged (P14: setup +30.4 ps and hold +9.7 ps at the end of the stage; M1: +2.4 ps and -0.6 ps). Trial Q1 ran the gated top's clock stage twice from one placed database with a digest after each step: cells, places and nets agreed up to the mirroring, which differed in one cell. Mirroring in a session of its own (commit 91c447c) did not pin it: M3's clock stage, from a placed database byte-identical to Q1's, created the same hold buffers in another order and mirrored one cell differently again. M4's clock stage, on a new machine, read M3's figures to the 0.1 ps, and its global route stage then ended 6.3 ps below M3's in setup. In Q2 two runs of the stage with lists of the objects in id order agreed at every step, and their order differs from Q1's and M3's: the order follows the session's memory history, and no setting of the flow was found that pins it (the stage was not tried on one thread). The tile (rebuilt at 4 threads into views byte-identical to M1's) and the top's stages up to placement repeated exactly.
