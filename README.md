@@ -10,7 +10,7 @@ The picture shows the routed top of run M1, the clean run of `make signoff`: the
 
 ## Targets and results
 
-This README's figures and its lists of what is closed and open stand as of the commit that last changed this file. The released state is release 1.0 (tag `release-1.0`, commit 0234c80: the top of runs E4 and V4 with the tile of T8 and V1, signed off in S6, S7, S9 and R2, release bars passed in R1 and R4, hand-off views of run H2). The figures of the ungated top come from run M1, one `make signoff SIGNOFF_FLAGS=--record` at commit 1702ab9 on an empty build folder (sign-off runs S12 to S15, all SIGNOFF PASS, every own check passed; its tile equals T8 and its tile's Vt recovery V1). M1's top clocks its banks in every cycle. The head of main gates each bank clock pin by its own access, and that gated top is not signed off: the rows marked gated give its figures, from run M4 (stages up to routing from commit b691ee4, ECO at 6307ab4) and its sign-off run S16, and a clean `make signoff` at commit 06e7825 (reported from two other machines, not run here) failed as listed in the open list below. Run M5 built every level again on an empty build folder, its tile at 06e7825 (whose tile flow is the head's) and its top with the flow of commit 84a6927 (the later commits change documents, the pending list and the record); its tile and recovered tile were signed off in S17 and S18 (SIGNOFF PASS), and its closed and recovered top were run through sign-off with `--record` in S19 and S20 at commit c8e5866. S19 and S20 passed every check but two: the drop goal, open under its pending row (a listed miss, 1.380% against 1.1%), and the record check, which failed only on the pending row that listed the old record, since `--record` renewed runs/signoff.csv; that row is removed (the rows marked gated give M5's figures). At the head, `make signoff` does not pass, because the gated top misses its drop goal, and only SIGNOFF PASS counts. Earlier runs are described in runs/index.rst, and the release note is doc/release.rst.
+This README's figures and its lists of what is closed and open stand as of the commit that last changed this file. The released state is release 1.0 (tag `release-1.0`, commit 0234c80: the top of runs E4 and V4 with the tile of T8 and V1, signed off in S6, S7, S9 and R2, release bars passed in R1 and R4, hand-off views of run H2). The figures of the ungated top come from run M1, one `make signoff SIGNOFF_FLAGS=--record` at commit 1702ab9 on an empty build folder (sign-off runs S12 to S15, all SIGNOFF PASS, every own check passed; its tile equals T8 and its tile's Vt recovery V1). M1's top clocks its banks in every cycle. The head of main gates each bank clock pin by its own access, and that gated top is not signed off: the rows marked gated give its figures from run M5 and its sign-off runs S19 and S20, except where a row names another run (M4, at commits b691ee4 and 6307ab4, with its sign-off run S16; N2), and a clean `make signoff` at commit 06e7825 (reported from two other machines, not run here) failed on the four items that the open list below gives. Run M5 built every level again on an empty build folder, its tile at 06e7825 (whose tile flow is the head's) and its top with the flow of commit 84a6927 (the later commits change documents, the pending list and the record); its tile and recovered tile were signed off in S17 and S18 (SIGNOFF PASS), and its closed and recovered top were run through sign-off with `--record` in S19 and S20 at commit c8e5866. S19 and S20 passed every check but two: the drop goal, open under its pending row (a listed miss, 1.380% against 1.1%), and the record check, which failed only on the pending row that listed the old record, since `--record` renewed runs/signoff.csv; that row is removed (the rows marked gated give M5's figures). At the head, `make signoff` does not pass, because the gated top misses its drop goal, and only SIGNOFF PASS counts. Earlier runs are described in runs/index.rst, and the release note is doc/release.rst.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -45,11 +45,11 @@ This README's figures and its lists of what is closed and open stand as of the c
 
 ## What is closed and what is open
 
-Closed: one `make signoff` from a clean checkout ending in SIGNOFF PASS at every level with every own check passing (run M1 at commit 1702ab9: S12 on the closed tile, S13 on the recovered tile, S14 on the closed top, S15 on the recovered top), and the earlier sign-offs of each level (S6, S7 and R1 on the tile of T8 and V1; S9, R2 and R4 on the top of E4 and V4, release 1.0; S11 on E5), the specification (doc/), the reference model and testbench, the RTL at full size with `TILE_ENGINES` = 4 and its freeze, constraints for modes `func` and `shift` at both levels, the make flow from RTL to GDS at both levels with the top's ECO (slew and hold repair on the routed wires, then setup by Vt swaps that change no wire, and hold misses mended by slower flavours), flat timing across the hierarchy at SS and FF in both modes on the closed and on the recovered levels, the Vt recovery of both levels (36.0% RVT in each partition, the tile's SLVT 2.3% and the top's 0.9%), the hand-off views from the recovered databases (`make handoff`, run H2 on release 1.0), the scan shift simulation of every chain (of M1's closed netlists, and of release 1.0's recovered netlists), the gating of the bank clocks in the RTL and in the top's clock stage with the bank gate check and its self-test, the collision cases and the block clock pin check (sign-off's lock, design, bench, coverage and mutants checks pass on the gated RTL), the SPEF completeness check of every extraction step with its self-test, the floorplan check of both levels against their floorplan and scan targets (tools/floorplan_targets.tcl, whose values live apart from the flow's settings, so that the tile's starting utilization setting must equal the plan's 60%) with its self-test, in CI on the tile's global placement and the top's floorplan and in `make signoff` on both placed levels (runs F1 and F2; it passed on M4's placed top), the project's own checks and simulations, the testbench's long run of 5.4 million clocks for the LMS counters' saturation and the frame count's wrap (`make saturation`, passed in M1's `make signoff`, with a self-test on RTL whose counters wrap; not run by CI or the sign-off command), and CI.
+Closed: one `make signoff` from a clean checkout ending in SIGNOFF PASS at every level with every own check passing (run M1 at commit 1702ab9: S12 on the closed tile, S13 on the recovered tile, S14 on the closed top, S15 on the recovered top), and the earlier sign-offs of each level (S6, S7 and R1 on the tile of T8 and V1; S9, R2 and R4 on the top of E4 and V4, release 1.0; S11 on E5), the specification (doc/), the reference model and testbench, the RTL at full size with `TILE_ENGINES` = 4 and its freeze, constraints for modes `func` and `shift` at both levels, the make flow from RTL to GDS at both levels with the top's ECO (slew and hold repair on the routed wires, then setup by Vt swaps that change no wire, and hold misses mended by slower flavours), flat timing across the hierarchy at SS and FF in both modes on the closed and on the recovered levels, the Vt recovery of both levels (36.0% RVT in each partition, the tile's SLVT 2.3% and the top's 0.9%), the hand-off views from the recovered databases (`make handoff`, run H2 on release 1.0), the scan shift simulation of every chain (of M1's closed netlists, and of release 1.0's recovered netlists), the gating of the bank clocks in the RTL and in the top's clock stage with the bank gate check and its self-test, the collision cases and the block clock pin check (sign-off's lock, design, bench, coverage and mutants checks pass on the gated RTL), the SPEF completeness check of every extraction step with its self-test, the floorplan check of both levels against their floorplan and scan targets (tools/floorplan_targets.tcl, whose values live apart from the flow's settings, so that the tile's starting utilization setting must equal the plan's 60%) with its self-test, in CI on the tile's global placement and the top's floorplan and in `make signoff` on both placed levels (runs F1 and F2; it passed on M4's placed top), the gated top's electrical and clocks checks and its renewed record (S19 and S20 on M5 and V5; the runs' verdicts and the drop goal are in the open list), the project's own checks and simulations, the testbench's long run of 5.4 million clocks for the LMS counters' saturation and the frame count's wrap (`make saturation`, passed in M1's `make signoff`, with a self-test on RTL whose counters wrap; not run by CI or the sign-off command), and CI.
 
 Open, each with a row of its own in signoff/pending where it is a target of the project's plan or a sign-off item that is not met:
 - The top's own logic is 45,396 own standard cells in M1's final database by `tools/cell_census.tcl` (27,965 of the synthesized netlist, 5,695 buffers kept by global placement, 4,009 cells of the clock tree and its leaf balance, 3,950 hold buffers, 2,380 repair buffers and clones, 893 port buffers, 348 clock gate clones, 155 in the tile and bank clock chains) against the 36,000 that the plan sets for the routed top's own logic (Specification, section Sizes); sign-off's size check counts the synthesized netlist, 33,806 cells, and passes. Five attempts: ordering the scan chains by clock leaf took 1,573 cells off the clock stage and is in the flow (K1; P14 44,891 own standard cells, E5 44,906 and signed off in S11, M1 45,396); keeping no buffers from global placement (+4,316 cells, K2), leading the input port registers' leaves (+186 hold buffers, K3) and delay cells in the leaf balance (-769 cells, but registers spread over 160 ps, K4) did not serve; reading the SDC again once the wires are estimated at global route (K5) took 533 hold buffers off that stage's input port paths and is in the flow at the head of main, not yet built into a top. K5 also measured the hold buffers' own budget on M1's extraction at FF: with 10 ps kept, their paths' slack would pay for at most 872 of its 3,924 HB cells, so even a top without any hold buffer would hold about 41,400 own cells. What limits the count: after global placement the synthesized netlist alone is about 28,000 cells and its buffers about 5,700, the port buffers 893, the tree without its balance chains about 1,500, so 36,000 would need a smaller synthesized netlist or a tree that needs no balance chains. The block is about 356,000 cells against the customer's estimate of about 186,000 (tile 38,810 against 21,000, within its 42,000 ceiling). The gated top's census at global route in N2 reads 46,905 own cells (3,296 hold buffers, 5,866 clock tree and leaf balance cells, and the 128 bank gates, 128 bank chain buffers and 128 bank pin buffers counted apart).
-- The gated top is not signed off: its sign-off runs S19 and S20 (run M5, flow of commit 84a6927) end in SIGNOFF FAIL on two items. The drop goal is open under its pending row, a listed miss: 1.380% on VDD closed and 1.379% recovered against the goal of 1.1%, within the top's 1.5%. The own estimate D1 finds no change of the grid over the banks that keeps to the rules, and more cut rows outside the banks, which would cost routing capacity, were not tried on the gated top. The record check failed only on the pending row that listed M1's old record: the runs' `--record` renewed runs/signoff.csv (349.9 mW closed, 348.2 mW recovered), and the row is removed; the record check with the row removed has not yet been seen in a run (a whole run takes over three hours; `--only record` compares nothing). So a clean `make signoff` at the head is expected to end with the top in SIGNOFF OPEN on the drop goal, and `make signoff` fails on it. The two items of the clean `make signoff` at commit 06e7825 that the pending list did not cover pass in S19 and S20: electrical (no pin over 320 ps, worst 286.0 ps at SS) after the ECO's second pass, which reads the first pass's own extraction and gives every pin still over 290 ps a repeater, and clocks (clock slew 42.7 ps at TT, from 142.16 ps at `frame_start_reg/CLK`) after the clock buffers that each pass puts where a TT session of its own, following the register clock pins over 55 ps up the tree, finds the slow edge (commits ad502ae and 84a6927; doc/flow_top.rst, section ECO). The root cause of those clock pins stays in the flow: the leaf balance places a leaf's copy beside the tree buffer that it copies, and some registers lie far from it; the clock stage was not changed, because that would rebuild the top from its clock stage. The ECO's 100 cells are counted under "other" by `tools/cell_census.tcl`, which has no rule for their names. The reset's path into the enables of clock gates clocked about 250 ps ahead of the flops is the gated top's tightest setup margin. Not done: the release bars and `make handoff` on the gated top; release 1.1 is deferred. The decision against the output banks' staging register rests on estimates (runs/index.rst, Output bank staging register).
+- The gated top is not signed off: its sign-off runs S19 and S20 (run M5, flow of commit 84a6927) end in SIGNOFF FAIL on two items. The drop goal is open under its pending row, a listed miss: 1.380% on VDD closed and 1.379% recovered against the goal of 1.1%, within the top's 1.5%. The own estimate D1 finds no change of the grid over the banks that keeps to the rules, and more cut rows outside the banks, which would cost routing capacity, were not tried on the gated top. The record check failed only on the pending row that listed M1's old record: the runs' `--record` renewed runs/signoff.csv (349.9 mW closed, 348.2 mW recovered), and the row is removed; the record check with the row removed has not yet been seen in a run (a whole run takes over three hours; `--only record` compares nothing). So a clean `make signoff` at the head is expected to end with the top in SIGNOFF OPEN on the drop goal, and `make signoff` fails on it. Of the four items of the clean `make signoff` at commit 06e7825 that the pending list did not cover (electrical, clocks, the drop goal and the record), two pass in S19 and S20: electrical (no pin over 320 ps, worst 286.0 ps at SS) after the ECO's second pass, which reads the first pass's own extraction and gives every pin still over 290 ps a repeater, and clocks (clock slew 42.7 ps at TT, from 142.16 ps at `frame_start_reg/CLK`) after the clock buffers that each pass puts where a TT session of its own, following the register clock pins over 55 ps up the tree, finds the slow edge (commits ad502ae and 84a6927; doc/flow_top.rst, section ECO). The root cause of those clock pins stays in the flow: the leaf balance places a leaf's copy beside the tree buffer that it copies, and some registers lie far from it; the clock stage was not changed, because that would rebuild the top from its clock stage. The ECO's 100 cells are counted under "other" by `tools/cell_census.tcl`, which has no rule for their names. The reset's path into the enables of clock gates clocked about 250 ps ahead of the flops is the gated top's tightest setup margin. Not done: the release bars and `make handoff` on the gated top; release 1.1 is deferred. The decision against the output banks' staging register rests on estimates (runs/index.rst, Output bank staging register).
 - Sign-off reads its DRC deck on the windows that it draws: 36 of the tile's 100 and 292 of the die's 1,457 (S12 to S15, as in S6, S9, R2 and R4). In the tile, 64 of its 11,189 RTL compare points (pre-sum registers) rest on 20,000 random cycles rather than a proof.
 - Three mutants of the tile survive sign-off's mutation check. Each changes only the enable of a clock gate and no port, and the bench may not reach inside the design. The engine clock gate check (`make gate-check`, in CI), a checker bound into every tile, failed on each of them applied as a patch to a copy of the RTL (the second in three runs of an earlier build of the check), and its self-test applies the first.
 - The scan shift simulation uses copies of the kit's cell models that drive flop outputs in the nonblocking region, and Verilator simulates two states (doc/own_sims.rst).
